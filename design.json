@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=contention",
+      "+test=refusals",
       "+test=capture",
       "+test=singular",
       "+test=saturation",

@@ -113,6 +113,53 @@ change to the architecture is checked the same way and added here.
        fault 8.
      -
      -
+   * - 11
+     - The capture, the Gram pass and the register window share the four
+       single-port capture SRAMs. A CAPTURE during an update overwrites the
+       samples the Gram pass is reading, an UPDATE during a capture reads a
+       window that is still being written, and a window write changes samples
+       under either of them.
+     - high
+     - CAPTURE is refused while a capture or an update runs, UPDATE while a
+       capture runs or no valid capture is held, and capture-page window
+       accesses while either runs. A refused access changes nothing, sets
+       ``STATUS.refused`` and is answered SLVERR.
+     - bench ``refusals``
+     - covered now
+   * - 12
+     - A core reset of one ``clk`` cycle lands either on an ``axi_clk`` edge,
+       where the bridge sees it, or between two, where only the core does. In
+       the second case ``req`` is still up after the reset, so the core would
+       carry out the access again after the reset and answer OKAY, although the
+       reset cut it.
+     - high
+     - The core marks a request that is up during its reset and answers it
+       SLVERR without acting on it. The bridge answers SLVERR when it sees the
+       core reset while ``req`` is up.
+     - bench ``core_reset``
+     - covered now
+   * - 13
+     - The chip brings ``axi_clk`` to its pin 60 ps after ``clk``. A crossing
+       between the two clocks inside the block that was signed off with 10 ps
+       of hold slack then fails by about 40 ps. Chip timing cannot see it,
+       because the timing views hold only port arcs.
+     - high
+     - The interface names a largest offset of 25 ps either way between the two
+       pins. The block's constraints add it to the uncertainty of every path
+       between the two clocks (52 ps setup, 33 ps hold), and the chip must
+       check the offset as a constraint of its own.
+     - sign-off timing with ``flow/moresca_dpd.sdc``
+     - covered now, chip-level check is the integrator's
+   * - 14
+     - Software arms the eight instances one after another, and a periodic
+       strobe arrives after the fourth write. Four chains swap and four keep the
+       old set until the next strobe, and the sync delays cannot repair that.
+     - medium
+     - The interface requires the strobe source to hold the strobe off from the
+       first ARM of a round until every instance reports ``armed``. A free
+       periodic strobe must not be connected.
+     - interface rule, no block-level test
+     - open at the chip level
 
 The checks named above are these. The bench runs are selected with ``+test=`` on
 ``tb/moresca_dpd_tb.sv``, and the names are kept in this table only.
@@ -129,10 +176,18 @@ The checks named above are these. The bench runs are selected with ``+test=`` on
    * - bench ``core_reset``
      - holds ``rst_n`` in mid-traffic and in mid-access, checks that
        ``obs_out_*`` still equals ``obs_in_*`` one cycle later, and makes an
-       access in the first cycle after release
+       access in the first cycle after release. One-cycle resets on and between
+       ``axi_clk`` edges under a pending access must give SLVERR, and no
+       register or command may take effect after the reset.
    * - bench ``axi_reset``
      - the same for ``axi_rst_n``, checking that no register changes except by a
        completed access
+   * - bench ``refusals``
+     - UPDATE with no valid capture, then CAPTURE, UPDATE and window accesses
+       against a running capture and a running update, each answered SLVERR with
+       ``STATUS.refused`` and no change to the SRAMs, the flags or the held
+       ``MEM_LO`` data. A plain capture and update afterwards must give the
+       model's coefficients.
    * - bench ``contention``
      - swap and update commands in each order with a strobe at each point of the
        solver write, checking that the active set always equals one whole set,
@@ -141,7 +196,9 @@ The checks named above are these. The bench runs are selected with ``+test=`` on
    * - bench ``capture``
      - capture timing, alignment, validity and the stored layout
    * - bench ``singular``
-     - a pivot error leaves the shadow set unchanged and sets ``update_error``
+     - a pivot error, from a singular matrix or a NaN or infinite ``LOADING``,
+       leaves the shadow set unchanged and sets ``update_error``. A ``LOADING``
+       of 1.5 * 2^127 flushes every reciprocal to zero and gives the zero set.
    * - bench ``saturation``
      - rounding and saturation at full-scale samples and coefficients
    * - bench ``sync_swap``

@@ -833,7 +833,9 @@ status shows which one did.
    * - AXI write of ``CHAIN`` or ``OBS_DELAY`` during a capture
      - refused, the capture keeps its settings
    * - AXI window access to a capture page during a capture or an update
-     - refused, because the capture or the Gram pass owns the capture SRAMs
+     - refused. The capture SRAMs have one port, which the capture unit or the
+       Gram pass holds, and the rule covers the whole update, solver phase
+       included, so that software sees one simple condition.
    * - AXI window access to the Gram page during an update
      - refused, because the Gram engine or the solver owns the Gram SRAM
    * - AXI window access to the Gram page during a capture
@@ -868,12 +870,22 @@ status shows which one did.
      - ignored
    * - Write of ``SYNC_DELAY`` during a countdown
      - the running countdown keeps the value read at its strobe
+   * - Command or window access in the cycle that a capture or an update ends
+     - refused. The cycle in which ``done`` is pulsed still counts as busy, so
+       the first access accepted is one checked after that cycle.
    * - W1C write of ``STATUS`` in the cycle that the block sets the same flag
      - the flag stays set
    * - Core reset while an access is pending
      - the bridge answers SLVERR with RDATA 0. The access may or may not have
        been carried out before the reset, and the reset clears its register
        effects in any case. Only a window write to an SRAM can leave a trace.
+       An access counts as pending from the ``axi_clk`` edge at which the bridge
+       raises ``req`` until the edge at which it presents BVALID or RVALID. An
+       access already answered is not affected, although a later core reset
+       clears what it wrote. A core reset can be as short as one ``clk`` cycle
+       and fall between two ``axi_clk`` edges, so the bridge may not see it.
+       The core then marks a request still raised after the reset as cut,
+       answers it with SLVERR and does not execute it again.
    * - AXI reset while an access is pending
      - the access is carried out once or not at all, and it is not replayed.
        The response is lost with the reset.
@@ -912,3 +924,37 @@ Resets at the ports
 A clean start needs both resets low for at least 16 ``clk`` cycles with both
 clocks running. After that ``dac_i`` and ``dac_q`` are 0 until the first valid
 sample arrives, and the coefficient sets hold the identity set.
+
+
+Integration rules
+=================
+
+The block is signed off on its own, so a few conditions at the chip level are
+not visible to its timing and have to be met by the integrator.
+
+Clock pin offset
+----------------
+
+``clk`` and ``axi_clk`` come from one source, and registers of the two domains
+exchange data inside the block (the AXI bridge and the registers). The chip must
+deliver the two rising edges that coincide to the two pins within 25 ps of each
+other, in either direction, at every corner. The block's constraints add this
+offset to the uncertainty of every path between the two clocks (52 ps for setup
+and 33 ps for hold, against 27 and 8 inside one clock), so an offset within the
+limit is already covered by the block's sign-off. Chip-level timing does not
+see these internal paths, because the timing views hold only port arcs, so the
+offset must be checked at the chip as a constraint of its own: the latency of
+``axi_clk`` at each instance's pin, minus that of ``clk``, must lie within
+plus or minus 25 ps.
+
+Sync strobe and arming
+----------------------
+
+Each instance swaps on the first strobe it sees after it is armed, and the eight
+instances are armed by eight separate AXI writes. A strobe that arrives while
+only some of them are armed splits the row between two coefficient sets. The
+strobe source must therefore hold the strobe off from the first ARM command of
+a round until every instance of the row reports ``armed`` in STATUS, and only
+then send one strobe. A free-running periodic strobe must not be connected unless it
+is gated this way. The SYNC_DELAY values align one strobe across the row and
+cannot repair a split round.

@@ -1199,23 +1199,25 @@ module moresca_dpd_tb;
     return obs_hist[slot(start + k + delay)][23:0];
   endfunction
 
-  // Capture readback, every step-th word
-  task automatic check_capture_memory(input longint start, input int delay, input int step);
+  // Capture readback
+  task automatic check_capture_word(input longint start, input int delay, input int page, input int address);
     logic [63:0] word;
     logic [63:0] expected;
     int stream_word;
-    for (int page = 0; page < 4; page++) begin
-      for (int address = 0; address < 256; address += step) begin
-        read_window(page, address, word);
-        stream_word = (page % 2) * 256 + address;
-        if (page < 2)
-          expected = {8'h0, captured_dac(start, 2 * stream_word + 1), 8'h0, captured_dac(start, 2 * stream_word)};
-        else
-          expected = {8'h0, captured_obs(start, delay, 2 * stream_word + 1), 8'h0,
-                      captured_obs(start, delay, 2 * stream_word)};
-        expect_equal(word, expected, $sformatf("capture page %0d word %0d", page, address));
-      end
-    end
+    read_window(page, address, word);
+    stream_word = (page % 2) * 256 + address;
+    if (page < 2)
+      expected = {8'h0, captured_dac(start, 2 * stream_word + 1), 8'h0, captured_dac(start, 2 * stream_word)};
+    else
+      expected = {8'h0, captured_obs(start, delay, 2 * stream_word + 1), 8'h0,
+                  captured_obs(start, delay, 2 * stream_word)};
+    expect_equal(word, expected, $sformatf("capture page %0d word %0d", page, address));
+  endtask
+
+  task automatic check_capture_memory(input longint start, input int delay, input int step);
+    for (int page = 0; page < 4; page++)
+      for (int address = 0; address < 256; address += step)
+        check_capture_word(start, delay, page, address);
   endtask
 
   // Gram SRAM against the model's image
@@ -1353,15 +1355,68 @@ module moresca_dpd_tb;
     return result;
   endfunction
 
-  // Sustained workload and the capture it starts from
-  longint workload_first_command;
+  // Refused accesses
+  // Each one must answer SLVERR and set STATUS.refused, so the flag is cleared after every one.
+  localparam logic [31:0] GRAM_MARK = 32'h6A7E_0000;
+  localparam logic [31:0] HOLD_CAPTURE = 32'h5EED_0C0C;
+  localparam logic [31:0] HOLD_UPDATE = 32'h5EED_0D0D;
 
-  task automatic workload_prefix(input bit contend, output int start_offset);
-    longint command_cycle;
-    longint start;
-    longint stream_start;
-    logic [31:0] status;
+  task automatic refused_write(input logic [11:0] address, input logic [31:0] data);
+    write_register(address, data, SLVERR);
+    check_status(REFUSED, REFUSED);
+    clear_status(REFUSED);
+  endtask
+
+  task automatic refused_read(input logic [11:0] address);
+    logic [31:0] data;
+    read_register(address, data, SLVERR);
+    check_status(REFUSED, REFUSED);
+    clear_status(REFUSED);
+  endtask
+
+  // Words at both ends of the Gram image, which the first sample of any Gram pass overwrites
+  task automatic check_gram_marks();
     logic [63:0] word;
+    read_window(GRAM_PAGE, 0, word);
+    expect_equal(word, {GRAM_MARK, 32'h0}, "Gram word 0 after a refused UPDATE");
+    read_window(GRAM_PAGE, gram_used - 1, word);
+    expect_equal(word, {GRAM_MARK, 32'h1}, "last Gram word after a refused UPDATE");
+  endtask
+
+  // Refused capture-page accesses at word base + 60 * page of each page
+  task automatic refuse_capture_pages(input int base);
+    for (int page = 0; page < 4; page++) begin
+      write_register(REG_MEM_PAGE, page);
+      refused_read(((page % 2 == 0) ? REG_MEM_LO : REG_MEM_HI) + 12'(8 * (base + 60 * page)));
+      refused_write(REG_MEM_HI + 12'(8 * (base + 60 * page)), 32'hBAD0_0000 | 32'(page));
+    end
+    refused_write(REG_MEM_LO + 12'(8 * base), 32'hBAD0_0100);
+  endtask
+
+  task automatic refusals_during_capture();
+    logic [63:0] word;
+    logic [31:0] status;
+
+    refused_write(REG_CTRL, CTRL_UPDATE);
+    refused_write(REG_CTRL, CTRL_CAPTURE);
+    check_status(CAPTURE_BUSY);
+    refuse_capture_pages(10);
+
+    // the Gram page stays open, and the held MEM_LO data is still the last accepted one
+    write_register(REG_MEM_PAGE, GRAM_PAGE);
+    write_register(REG_MEM_HI + 12'(8 * 60), 32'h0000_0060);
+    read_window(GRAM_PAGE, 60, word);
+    expect_equal(word, {32'h0000_0060, HOLD_CAPTURE}, "Gram word 60 written during a capture");
+    read_status(status);
+    if (status !== CAPTURE_BUSY)
+      fail($sformatf("STATUS 0x%03h: the capture did not outlast the refused accesses", status));
+  endtask
+
+  // Sustained workload and the captures it starts from
+  longint workload_first_command;
+  longint window_start;
+
+  task automatic workload_prefix(input int contend, output int start_offset);
     int loop_delay;
 
     loop_delay = int'(workload_param[3]);
@@ -1393,36 +1448,52 @@ module moresca_dpd_tb;
     check_status(SWAPPED);
     check_set(REG_ACTIVE, workload_set(-1), "ACTIVE after the first swap");
     clear_status(SWAPPED);
-    wait_until(tx_stream_base + longint'(workload_param[8]));
+    workload_capture(0, contend, start_offset);
+  endtask
+
+  // Captures the window whose command falls on the capture stream index of the case files, the
+  // given number of stream periods later, so that the precomputed solutions apply.
+  task automatic workload_capture(input int periods, input int contend, output int start_offset);
+    longint command_cycle;
+    longint stream_start;
+    logic [63:0] word;
+    int loop_delay;
+
+    loop_delay = int'(workload_param[3]);
+    wait_until(tx_stream_base + longint'(workload_param[8]) + longint'(periods) * longint'(stream_length));
     start_capture(command_cycle);
 
-    if (contend) begin
-      read_window(0, 3, word, SLVERR);
-      write_register(REG_MEM_LO + 12'(8 * 5), 32'h1234, SLVERR);
-      write_register(REG_MEM_HI + 12'(8 * 5), 32'h5678, SLVERR);
-      write_register(REG_CHAIN, 3'(workload_param[2]) + 1, SLVERR);
-      write_register(REG_OBS_DELAY, 7, SLVERR);
-      command(CTRL_CAPTURE, SLVERR);
-      command(CTRL_UPDATE, SLVERR);
-      read_window(GRAM_PAGE, 3, word);
-      read_window(2, 100, word, SLVERR);
-      check_status(CAPTURE_BUSY | REFUSED, CAPTURE_BUSY | REFUSED | UPDATE_BUSY);
-      clear_status(REFUSED);
-      check_status(CAPTURE_BUSY, CAPTURE_BUSY | REFUSED);
-    end
+    case (contend)
+      1: begin
+        read_window(0, 3, word, SLVERR);
+        write_register(REG_MEM_LO + 12'(8 * 5), 32'h1234, SLVERR);
+        write_register(REG_MEM_HI + 12'(8 * 5), 32'h5678, SLVERR);
+        write_register(REG_CHAIN, 3'(workload_param[2]) + 1, SLVERR);
+        write_register(REG_OBS_DELAY, 7, SLVERR);
+        command(CTRL_CAPTURE, SLVERR);
+        command(CTRL_UPDATE, SLVERR);
+        read_window(GRAM_PAGE, 3, word);
+        read_window(2, 100, word, SLVERR);
+        check_status(CAPTURE_BUSY | REFUSED, CAPTURE_BUSY | REFUSED | UPDATE_BUSY);
+        clear_status(REFUSED);
+        check_status(CAPTURE_BUSY, CAPTURE_BUSY | REFUSED);
+      end
+      2: refusals_during_capture();
+      default: ;
+    endcase
 
     finish_capture(1);
-    find_window_start(command_cycle, start);
-    stream_start = start - 12 - tx_stream_base;
+    find_window_start(command_cycle, window_start);
+    stream_start = (window_start - 12 - tx_stream_base) % longint'(stream_length);
     start_offset = int'(stream_start - longint'(workload_param[9]));
-    if (start < 0 || start_offset < 0 || start_offset >= int'(workload_param[10])) begin
+    if (window_start < 0 || start_offset < 0 || start_offset >= int'(workload_param[10])) begin
       fail($sformatf("window start at stream index %0d is outside the precomputed %0d starts from %0d",
                      stream_start, workload_param[10], workload_param[9]));
       start_offset = 0;
     end
-    check_capture_memory(start, loop_delay, 51);
+    check_capture_memory(window_start, loop_delay, 51);
     for (int k = 0; k < 1024; k += 97)
-      if (captured_obs(start, loop_delay, k) !== workload_obs[int'((stream_start + k) % stream_length)])
+      if (captured_obs(window_start, loop_delay, k) !== workload_obs[int'((stream_start + k) % stream_length)])
         fail($sformatf("observation sample %0d is not the PA model's output for DAC sample %0d", k, k));
   endtask
 
@@ -1658,6 +1729,89 @@ module moresca_dpd_tb;
     check_register_file();
   endtask
 
+  // Capture and update against the single-port capture SRAMs
+  task automatic run_refusals();
+    int offset;
+    int periods;
+    int loop_delay;
+    longint command_cycle;
+    longint done_cycle;
+    logic [63:0] word;
+    coef_set_t solved;
+
+    load_workload();
+    start_run();
+    check_identity();
+    loop_delay = int'(workload_param[3]);
+    write_window(GRAM_PAGE, 0, {GRAM_MARK, 32'h0});
+    write_window(GRAM_PAGE, gram_used - 1, {GRAM_MARK, 32'h1});
+
+    // UPDATE with no capture, then after a capture without observation
+    refused_write(REG_CTRL, CTRL_UPDATE);
+    wait_cycles(40);
+    check_status(0);
+    start_capture(command_cycle);
+    finish_capture(0);
+    refused_write(REG_CTRL, CTRL_UPDATE);
+    wait_cycles(40);
+    check_status(CAPTURE_ERROR);
+    clear_status(CAPTURE_ERROR);
+    check_gram_marks();
+    check_set(REG_SHADOW, shadow_model, "SHADOW after refused UPDATE commands");
+
+    // capture with refused accesses while it runs
+    write_register(REG_MEM_PAGE, GRAM_PAGE);
+    write_register(REG_MEM_LO + 12'(8 * 60), HOLD_CAPTURE);
+    workload_prefix(2, offset);
+    for (int page = 0; page < 4; page++)
+      check_capture_word(window_start, loop_delay, page, 10 + 60 * page);
+    check_gram_marks();
+    check_status(CAPTURE_VALID);
+
+    // update with refused accesses while it runs
+    write_register(REG_MEM_PAGE, GRAM_PAGE);
+    write_register(REG_MEM_LO + 12'(8 * 61), HOLD_UPDATE);
+    command(CTRL_UPDATE);
+    refused_write(REG_CTRL, CTRL_CAPTURE);
+    check_status(CAPTURE_VALID | UPDATE_BUSY);
+    refused_write(REG_CTRL, CTRL_UPDATE);
+    refuse_capture_pages(20);
+    write_register(REG_MEM_PAGE, GRAM_PAGE);
+    refused_read(REG_MEM_HI + 12'(8 * 5));
+    refused_write(REG_MEM_LO + 12'(8 * 5), 32'hBAD0_0200);
+    refused_write(REG_MEM_HI + 12'(8 * 5), 32'hBAD0_0201);
+    check_status(CAPTURE_VALID | UPDATE_BUSY);
+    wait_irq(1, 200000, done_cycle);
+    check_status(CAPTURE_VALID | UPDATE_DONE);
+    solved = workload_set(offset);
+    check_set(REG_SHADOW, solved, "SHADOW after an update that met refused accesses");
+    shadow_model = solved;
+    shadow_python = -1;
+    check_gram_image(offset * gram_used, 0);
+    for (int page = 0; page < 4; page++)
+      check_capture_word(window_start, loop_delay, page, 20 + 60 * page);
+    write_register(REG_MEM_PAGE, GRAM_PAGE);
+    write_register(REG_MEM_HI + 12'(8 * 61), 32'h0000_0061);
+    read_window(GRAM_PAGE, 61, word);
+    expect_equal(word, {32'h0000_0061, HOLD_UPDATE}, "Gram word 61 after the update");
+    check_status(CAPTURE_VALID | UPDATE_DONE);
+    clear_status(UPDATE_DONE);
+    check_irq(0);
+
+    // a plain capture and update afterwards, one or more stream periods later
+    periods = int'((cycle + 64 - tx_stream_base - longint'(workload_param[8])) / longint'(stream_length)) + 1;
+    workload_capture(periods, 0, offset);
+    command(CTRL_UPDATE);
+    wait_irq(1, 200000, done_cycle);
+    check_status(CAPTURE_VALID | UPDATE_DONE);
+    solved = workload_set(offset);
+    check_set(REG_SHADOW, solved, "SHADOW after the following capture and update");
+    shadow_model = solved;
+    check_gram_image(offset * gram_used, 0);
+    clear_status(UPDATE_DONE);
+    check_register_file();
+  endtask
+
   // Capture gaps and observation delays
   task automatic run_capture();
     longint command_cycle;
@@ -1770,6 +1924,7 @@ module moresca_dpd_tb;
     logic [63:0] word;
     coef_set_t previous;
     coef_set_t solved;
+    logic [31:0] bad_loading [2] = '{32'h7F80_0001, 32'h7F80_0000};
 
     $readmemh("tests/cases/singular_param.hex", singular_param);
     $readmemh("tests/cases/singular_coef.hex", singular_coef);
@@ -1827,6 +1982,17 @@ module moresca_dpd_tb;
     clear_status(UPDATE_ERROR);
     check_irq(0);
 
+    // LOADING that leaves the first pivot NaN or infinite
+    foreach (bad_loading[i]) begin
+      write_register(REG_LOADING, bad_loading[i]);
+      command(CTRL_UPDATE);
+      wait_irq(1, 200000, done_cycle);
+      check_status(CAPTURE_VALID | UPDATE_ERROR);
+      check_set(REG_SHADOW, previous, $sformatf("SHADOW after an update with LOADING 0x%08h", bad_loading[i]));
+      clear_status(UPDATE_ERROR);
+      check_irq(0);
+    end
+
     // loaded update through two AXI resets
     write_register(REG_LOADING, singular_param[4]);
     command(CTRL_UPDATE);
@@ -1852,6 +2018,20 @@ module moresca_dpd_tb;
     check_irq(0);
     arm_and_swap(2);
     check_set(REG_ACTIVE, solved, "ACTIVE after the swap");
+    clear_status(SWAPPED);
+
+    // LOADING of 1.5 * 2^127, so that every reciprocal falls below the normal range and is flushed to zero
+    write_register(REG_LOADING, 32'h7F40_0000);
+    command(CTRL_UPDATE);
+    wait_irq(1, 200000, done_cycle);
+    check_status(CAPTURE_VALID | UPDATE_DONE);
+    check_set(REG_SHADOW, '0, "SHADOW after an update with every reciprocal flushed");
+    shadow_model = '0;
+    for (int j = 0; j < k_count; j++) begin
+      read_window(GRAM_PAGE, j * k_count - j * (j - 1) / 2, word);
+      expect_equal(word, {32'h0, 32'h7F40_0000}, $sformatf("diagonal Gram word of row %0d, {r, D}", j));
+    end
+    clear_status(UPDATE_DONE);
     wait_cycles(200);
   endtask
 
@@ -2168,20 +2348,19 @@ module moresca_dpd_tb;
       fail($sformatf("read cut by the core reset returned 0x%08h", data));
   endtask
 
-  // Core reset between two axi_clk edges
-  // rst_n is low at one clk edge that is not an axi_clk edge, so the core resets for one cycle and
-  // the bridge never sees it. The request stays up across the reset, and the core must answer it
-  // SLVERR rather than carry it out afterwards. The core resets at the first edge at which it sees
-  // the request, or with late set two edges later, when the access has run but its ack has not
-  // yet reached the bridge.
+  // One-cycle core reset under a pending access
+  // rst_n is low at exactly one clk edge, the axi_clk edge that completes the transfer plus offset.
+  // At an odd offset that edge falls between two axi_clk edges and the bridge never sees the reset,
+  // so the core must answer the request it still holds with SLVERR rather than carry it out
+  // afterwards. At an even offset it is an axi_clk edge, and the bridge sees the reset two edges
+  // later while req is still up, before the core has acted (0) or together with its ack (2).
   task automatic short_reset_case(input bit is_write, input logic [11:0] address, input logic [31:0] value,
-                                  input bit late);
+                                  input int offset);
     logic [1:0] response;
     logic [31:0] data;
     longint accepted;
     longint pulse;
 
-    accepted = is_write ? write_accept_cycle : read_accept_cycle;
     fork
       if (is_write)
         axi_write(address, value, 4'hF, response);
@@ -2190,9 +2369,9 @@ module moresca_dpd_tb;
       begin
         do
           @(drive_tick);
-        while ((is_write ? write_pending : read_pending)
-               && (late ? (is_write ? write_accept_cycle : read_accept_cycle) == accepted
-                        : !(is_write ? s_axi_awready : s_axi_arready)));
+        while ((is_write ? write_pending : read_pending) && !(is_write ? s_axi_awready : s_axi_arready));
+        repeat (offset + 1)
+          @(drive_tick);
         rst_n = 1'b0;
         pulse = cycle;
         @(drive_tick);
@@ -2201,11 +2380,11 @@ module moresca_dpd_tb;
     join
 
     accepted = is_write ? write_accept_cycle : read_accept_cycle;
-    if (pulse % 2 != 0 || pulse != accepted + (late ? 1 : -1))
+    if (pulse != accepted + offset)
       fail($sformatf("bench placed the reset pulse at edge %0d for a transfer at edge %0d", pulse, accepted));
     if (response !== SLVERR)
-      fail($sformatf("access to 0x%03h held across a one-cycle core reset answered %b, expected SLVERR", address,
-                     response));
+      fail($sformatf("access to 0x%03h held across a one-cycle core reset %0s answered %b, expected SLVERR",
+                     address, (offset % 2 == 0) ? "on an axi_clk edge" : "between axi_clk edges", response));
     if (!is_write && data !== 32'h0)
       fail($sformatf("read held across a one-cycle core reset returned 0x%08h", data));
 
@@ -2291,7 +2470,7 @@ module moresca_dpd_tb;
     write_register(REG_OBS_DELAY, 32'h21);
     write_shadow(saturation_set(4), 4);
     check_register_file();
-    short_reset_case(1, REG_GAIN, 32'h0BAD_F00D, 0);
+    short_reset_case(1, REG_GAIN, 32'h0BAD_F00D, -1);
     write_register(REG_CHAIN, 5);
     write_register(REG_LOADING, 32'h4000_0000);
     short_reset_case(0, REG_CHAIN, 32'h0, 1);
@@ -2299,6 +2478,24 @@ module moresca_dpd_tb;
     short_reset_case(1, REG_CTRL, CTRL_CAPTURE, 1);
     write_register(REG_SYNC_DELAY, 9);
     short_reset_case(1, REG_SYNC_DELAY, 32'h77, 1);
+    write_register(REG_IRQ_ENABLE, 32'h3);
+    short_reset_case(1, REG_CTRL, CTRL_CAPTURE, -1);
+
+    // the same on an axi_clk edge
+    write_register(REG_GAIN, 32'h1234_5678);
+    short_reset_case(1, REG_GAIN, 32'h0BAD_F00D, 0);
+    write_register(REG_OBS_DELAY, 32'h21);
+    short_reset_case(1, REG_CTRL, CTRL_CAPTURE, 0);
+    write_register(REG_MEM_PAGE, 3);
+    short_reset_case(1, REG_CTRL, CTRL_CAPTURE, 2);
+    write_register(REG_CHAIN, 4);
+    short_reset_case(1, REG_SYNC_DELAY, 32'h66, 2);
+    write_shadow(saturation_set(2), 2);
+    short_reset_case(1, REG_CTRL, CTRL_ARM, 2);
+    write_register(REG_LOADING, 32'h4000_0000);
+    short_reset_case(0, REG_LOADING, 32'h0, 0);
+    write_register(REG_SYNC_DELAY, 3);
+    short_reset_case(0, REG_SYNC_DELAY, 32'h0, 2);
     wait_cycles(100);
   endtask
 
@@ -2446,6 +2643,7 @@ module moresca_dpd_tb;
     case (test_name)
       "workload": ;
       "contention": ;
+      "refusals": ;
       "capture": ;
       "singular": ;
       "saturation": ;
@@ -2474,6 +2672,15 @@ module moresca_dpd_tb;
     @(drive_tick);
     if (test_name == "contention") begin
       run_contention();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (cycle > 0);
+    @(drive_tick);
+    if (test_name == "refusals") begin
+      run_refusals();
       finish_run();
     end
   end
