@@ -52,12 +52,15 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # The placer's routability mode inflated the cells by two thirds and took 27 minutes, while a global route of
 # that placement used 24% of M2 to M7 with no overflow, so it is off.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
 # Clock tree
 # Port budgets count from the mean clock arrival, so the SDC is read again once the tree exists and timing is
-# repaired after that in the hook.
+# repaired after that in the hook. The SRAM clock pins sit out the tree build and join the register tree.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -65,3 +68,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/set_rc.tcl
+# ASAP7 has no antenna rules and no diode cell, so antenna repair only reroutes for nothing.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/set_rc.tcl
+export SKIP_REPORT_METRICS = 1

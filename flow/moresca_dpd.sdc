@@ -23,6 +23,15 @@ if {$mode eq "func"} {
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Pin offset between the clocks
+# The chip may bring axi_clk to its pin up to 25 ps before or after clk, which the block cannot see, so every
+# path between the two clocks carries that offset on top of the uncertainty.
+set clock_pin_offset 25
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+    set_clock_uncertainty -setup [expr {27 + $clock_pin_offset}] -from [get_clocks $launch] -to [get_clocks $capture]
+    set_clock_uncertainty -hold [expr {8 + $clock_pin_offset}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # Scan enable
 # scan_en is held low in func, so every scan mux takes its functional input, and high in shift.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
@@ -84,6 +93,14 @@ set_input_delay -min 0 {*}$core $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay -max 889 {*}$core $core_scan_outputs
 set_output_delay -min 0 {*}$core $core_scan_outputs
+
+# In func the scan flops hold SE at 0, where SI is not in their next-state function, but the SDFH setup arc
+# from SI has no condition on SE. The core chains' scan_in would otherwise need 889 ps of input delay and
+# the flop's setup inside one clk period, so their setup is not timed in func (tests/check_scan_arcs.py).
+# Hold stays timed.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+}
 
 set_input_delay -max 889 {*}$axi [get_ports {scan_in[7]}]
 set_input_delay -min 0 {*}$axi [get_ports {scan_in[7]}]

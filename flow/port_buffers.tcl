@@ -1,10 +1,19 @@
 # Port buffers next to their pins
-# buffer_ports leaves out inputs under case analysis (scan_en), so that one gets its buffer here. Each port
+# buffer_ports leaves out inputs under case analysis (scan_en), so that one gets its buffer here, made in the
+# database because insert_buffer after the scan edits stops on the estimator's state (EST-0104). Each port
 # buffer is then moved to just inside its pin, and detailed placement legalizes it there. The observation
 # output buffers join the register's region, which admits no other cells.
 set block [ord::get_db_block]
-if {[[$block findNet scan_en] getITermCount] > 1} {
-    insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_en_buffer
+set scan_enable [$block findNet scan_en]
+if {[$scan_enable getITermCount] > 1} {
+    set buffered [odb::dbNet_create $block scan_en_buffered]
+    foreach iterm [$scan_enable getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_en_buffer]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm Y] connect $buffered
 }
 
 set inset [ord::microns_to_dbu 0.6]
@@ -16,7 +25,9 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set buffer {}
     foreach iterm [$net getITerms] {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$net getITermCount] == 1} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$net getITermCount] != 1} continue
+        if {[string match BUF* $master]} {
             set buffer [$iterm getInst]
         }
     }

@@ -3,10 +3,13 @@ include = "signoff/moresca_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/moresca_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/moresca_dpd/base/6_final.odb"
-gds = "build/flow/results/asap7/moresca_dpd/base/6_final.gds"
+synth = "build/flow/results/asap7/moresca_dpd/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/moresca_dpd/$variant/6_final.odb"
+gds = "build/flow/results/asap7/moresca_dpd/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,3 +41,8 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits [1:0] of AXI4-Lite are ignored (interface, AXI4-Lite slave)"

@@ -212,7 +212,7 @@ def driver(net):
     return None
 
 
-def traces_to_port(net, port, limit=12):
+def traces_to_port(net, port, limit=64):
     """Whether the net is the port's net or fed from it through buffers only."""
     for _ in range(limit):
         if any(bterm.getName() == port for bterm in net.getBTerms()):

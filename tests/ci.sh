@@ -45,7 +45,7 @@ record() {
 
 # Function checks and own simulations, beside the flow
 (
-    signoff run signoff/moresca_dpd.toml --only lock,design,bench,mutants -j 6 --out build/ci/function \
+    signoff run signoff/moresca_dpd.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/function \
         > build/ci/function.log 2>&1
     echo $? > build/ci/function.status
 ) &
