@@ -55,6 +55,14 @@ early: place
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
 
+# Scan checks on a netlist written from a database
+SCAN_DB ?= $(PLACED)
+.PHONY: scan-check
+scan-check:
+	ODB=$(SCAN_DB) NETLIST=$(BUILD)/scan_check.v openroad -no_splash -exit flow/write_netlist.tcl
+	$(PYTHON) tests/check_scan_arcs.py $(BUILD)/scan_check.v
+	$(PYTHON) tests/check_scan.py $(BUILD)/scan_check.v
+
 # Sign-off and own checks on the routed block
 .PHONY: signoff own-checks
 signoff: gds views

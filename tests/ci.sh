@@ -72,6 +72,10 @@ make check-floorplan > build/ci/check_floorplan.log 2>&1
 record check_floorplan $?
 cat build/ci/check_floorplan.log
 
+make scan-check > build/ci/scan_check.log 2>&1
+record scan_check $?
+tail -n 12 build/ci/scan_check.log
+
 wait "$own_job"
 for name in check_taps check_reset_x; do
     tail -n 8 "build/ci/$name.log"

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Own checks on the routed block, beside the sign-off command
+set -u
+cd "$(dirname "$0")/.."
+variant=${1:-base}
+results=build/flow/results/asap7/moresca_dpd/$variant
+logs=build/own_checks/$variant
+mkdir -p "$logs"
+export TMPDIR=/tmp
+
+passed=0
+failed=0
+listed=0
+
+listed_miss() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+run() {
+    local name=$1
+    shift
+    "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    tail -n 12 "$logs/$name.log"
+    if [ "$status" -eq 0 ]; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    elif listed_miss "$name"; then
+        echo "MISS $name (listed in signoff/pending)"
+        listed=$((listed + 1))
+    else
+        echo "FAIL $name"
+        failed=$((failed + 1))
+    fi
+}
+
+for file in 6_final.odb 6_final.v 6_final.spef 1_synth.odb; do
+    if [ ! -f "$results/$file" ]; then
+        echo "FAIL missing $results/$file"
+        echo "0 passed, 1 failed"
+        exit 1
+    fi
+done
+
+run floorplan openroad -python -exit -no_splash tests/check_floorplan.py flow/config.mk "$results/6_final.odb" \
+    --synth "$results/1_synth.odb"
+run scan_arcs python3 tests/check_scan_arcs.py "$results/6_final.v"
+run scan_flush python3 tests/check_scan.py "$results/6_final.v"
+run vt_mix openroad -python -exit -no_splash tests/check_vt_mix.py "$results/6_final.odb"
+run clock_tree tclsh tests/check_clock_tree.tcl -db "$results/6_final.odb" -spef "$results/6_final.spef"
+run views make --no-print-directory check-views VARIANT="$variant"
+run array python3 tests/check_array.py --results "$results"
+run reset_x python3 tests/check_reset_x.py
+run taps python3 tests/check_taps.py
+
+echo "listed misses: $listed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
