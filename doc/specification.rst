@@ -667,6 +667,23 @@ the block, where its tree fans out. Insertion delay is at most 350 ps and skew a
 most 80 ps on both clocks, including between ``clk`` and ``axi_clk`` registers
 that exchange data.
 
+The tree builder makes an H-tree of BUFx12 (LVT) from a root buffer at the pin,
+with the clock wire estimated at M5. Two steps around it keep the arrivals
+together:
+
+* The SRAM clock pins are taken off before the tree is built, because the tree
+  builder would put the macros on a short tree of their own. Afterwards each macro
+  gets a BUFx12 beside its clock pins, fed by the net that feeds the nearest leaf
+  buffer, so the macro arrives with the registers around it.
+* The AXI tree has under a hundred sinks and comes out about 150 ps shorter than
+  the core tree. BUFx4 stages are added at its root until its mean register
+  arrival is within 15 ps of the core tree's (eight stages in the first runs).
+
+The chip may bring ``axi_clk`` to its pin up to 25 ps before or after ``clk``.
+The constraints add this offset to the uncertainty of every path between the two
+clocks (52 ps for setup, 33 ps for hold), and the interface makes the offset an
+integration rule.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and
 ``scan_en`` is 1.
 
@@ -727,13 +744,26 @@ release follows from the synchronizers:
 Scan and clock gating
 =====================
 
-Scan uses eight chains, each within one clock domain. We expect one chain for the
-small AXI domain and seven for the core, with the split set by the scan step from
-the flop counts. The RTL declares ``scan_en``, ``scan_in[7:0]`` and
-``scan_out[7:0]``, with the outputs tied low until insertion. Insertion gates each
-``scan_out`` with ``scan_en``, so that in ``func`` mode case analysis holds it
-constant and its budget is timed in ``shift`` only. SRAM outputs are registered
-before any scan logic, and no chain ends on the first stage of a synchronizer.
+Scan uses eight chains, each within one clock domain: chains 0 to 6 hold the
+6,312 core flops (901 or 902 each) and chain 7 the 93 AXI flops. After floorplan
+every flop becomes an SDFH of the same drive and threshold. After global placement
+the flops of each domain are ordered along a serpentine of columns over the core
+and cut into equal pieces, each started at the end nearer its ``scan_in`` pin. A
+synchronizer's first stage is placed directly ahead of its second, so it feeds
+nothing else and no chain ends on it. The RTL declares ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]``, with the outputs tied low until insertion.
+Insertion drives each ``scan_out`` from an AND with ``scan_en`` and a port buffer,
+so that in ``func`` mode case analysis holds it constant and its budget is timed
+in ``shift`` only. SRAM outputs are registered before any scan logic. The SDFH has
+only a QN output, so a chain inverts at every stage.
+
+The SDFH setup check from SI has no condition on SE. In ``func`` the core chains'
+``scan_in`` keeps its 889 ps of input delay in an 889 ps period, so that setup
+check is declared false in ``func``, hold stays timed, and ``shift`` times both.
+The reason is the cell function: with SE at 0 the next state does not depend on
+SI. ``tests/check_scan_arcs.py`` evaluates the next-state function of every SDFH
+cell in the netlist over all inputs with SE at 0, and checks that every SE pin
+follows ``scan_en`` through buffers only.
 All registers reset synchronously because the ASAP7 scan flops (SDFH, SDFL) have
 no reset. The platform bars SDF and ICG cells, and the scan and clock-gate steps
 lift that bar for the cells they use.

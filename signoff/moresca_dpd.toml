@@ -3,6 +3,9 @@ include = "signoff/moresca_dpd.limits.toml"
 design = "design.json"
 patience = 4
 
+# axi_clk is clk divided by two at the source, rising edges aligned, and the SDC times the two together
+related_clocks = [["axi_clk", "clk"]]
+
 [vars]
 variant = "base"
 
