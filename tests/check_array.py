@@ -15,7 +15,9 @@ BUILD = ROOT / "build" / "array"
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 BLOCK = "moresca_dpd"
 ROW = "moresca_dpd_row"
-SHARED = ("clk", "axi_clk")
+# Each instance gets its own clock ports. The chip feeds every instance from a leg of its own tree, balanced to
+# the same latency, and one shared port would put both instances' clock loads on one driving cell.
+SHARED = ()
 
 # Row nets are abutted pins with no wire between them, so the row's SPEF ties them through 1 mOhm. Without it,
 # OpenSTA merges the two instances' halves of a row net into one network with no path from driver to load,

@@ -4,11 +4,11 @@ if {![info exists block_sdc]} {
 }
 
 # Port names
-# The row shares clk and axi_clk, takes the observation bus in at u0 and out at u1, and has every other block
-# port twice, as u0_NAME and u1_NAME. While the block's SDC is read, get_ports answers each pattern with the row
-# port of that name where there is one and with both prefixed ports otherwise, so the clocks, uncertainty,
-# derates and port budgets stay exactly the block's.
-set row_ports {clk axi_clk obs_in_* obs_out_*}
+# The row takes the observation bus in at u0 and out at u1, and has every other block port twice, as u0_NAME and
+# u1_NAME, the clocks too. While the block's SDC is read, get_ports answers each pattern with the row port of that
+# name where there is one and with both prefixed ports otherwise, so each clock has one source port an instance
+# and the clocks, uncertainty, derates and port budgets stay exactly the block's.
+set row_ports {obs_in_* obs_out_*}
 rename ::get_ports ::row_block_get_ports
 proc ::get_ports {args} {
     global row_ports
