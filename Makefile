@@ -55,6 +55,22 @@ early: place
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
 
+# ECO on the routed block
+# flow/eco.tcl repairs slew and setup on 5_2_route.odb with the extracted parasitics and routes the touched nets
+# again. The result is the variant NAME_eco, which the flow's last steps fill, report and stream.
+ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(BUILD)/results/asap7/moresca_dpd/$(ECO_VARIANT)
+.PHONY: eco
+eco:
+	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT) $(BUILD)/reports/asap7/moresca_dpd/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
+		ECO_REPORT=$(ECO_RESULTS)/eco_report.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)/eco.log 2>&1
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Scan checks on a netlist written from a database
 SCAN_DB ?= $(PLACED)
 .PHONY: scan-check
@@ -63,14 +79,16 @@ scan-check:
 	$(PYTHON) tests/check_scan_arcs.py $(BUILD)/scan_check.v
 	$(PYTHON) tests/check_scan.py $(BUILD)/scan_check.v
 
-# Sign-off and own checks on the routed block
+# Sign-off and own checks on the routed block after its ECO
 .PHONY: signoff own-checks
-signoff: gds views
-	-signoff run signoff/moresca_dpd.toml -j $(NUM_CORES)
+signoff: gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views VARIANT=$(ECO_VARIANT)
+	-signoff run signoff/moresca_dpd.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:
-	bash tests/own_checks.sh $(VARIANT)
+	bash tests/own_checks.sh $(ECO_VARIANT)
 
 # Checks of every landing
 .PHONY: ci picture picture-routed
@@ -81,8 +99,8 @@ picture:
 	ODB=$(PLACED) DEF=$(BUILD)/picture.def openroad -no_splash -exit flow/write_def.tcl
 	$(PYTHON) flow/layout_picture.py $(BUILD)/picture.def runs/layout_place.png
 
+# The flow's final report renders the routed block itself
 picture-routed:
-	ODB=$(ROUTED) DEF=$(BUILD)/picture_routed.def openroad -no_splash -exit flow/write_def.tcl
-	$(PYTHON) flow/layout_picture.py $(BUILD)/picture_routed.def runs/layout_routed.png
+	cp $(BUILD)/reports/asap7/moresca_dpd/$(VARIANT)/final_routing.webp.png runs/layout_routed.png
 
 -include flow/views.mk

@@ -848,6 +848,14 @@ The average cell area assumes a mix of flip-flops (0.29 to 0.36 um^2), full
 adders (0.20 um^2) and small gates (below 0.1 um^2). The outline is snapped to
 the 0.27 um row height and the 0.054 um site.
 
+At RTL freeze the synthesis of the frozen RTL has 52,375 cells of 7,281.1 um^2
+and 3,089.9 um^2 of macros, 10,370.9 um^2 in all. At 54% this asks for
+19,205 um^2, which gives 121.546 um by 158.010 um, snapped to 2,251 sites and
+585 rows: 121.554 um by 157.95 um, 19,199.5 um^2. The runs of the first full
+pass still use the trial outline of 120.042 um by 156.06 um (18,733.8 um^2),
+on which the same synthesis stands at 55.4%, and the next pass moves to the
+frozen outline.
+
 Placement follows the data flow, with the origin at the south-west corner:
 
 * The transmit datapath is a column on the west side, from the ``tx_*`` pins

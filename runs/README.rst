@@ -2,10 +2,10 @@
 MORESCA-DPD runs
 ==========================
 
-Every run that decided something, in order. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with ideal
-clocks, 27 ps setup uncertainty and 5% derates, as the flow's placement reports give them. Hold, routing overflow and
-DRC wait for runs that reach the clock tree and routing. The record of each run is in the file named in the first
-column.
+Every run that decided something, in order. Up to the clock tree, slack figures are the flow's own at the slow
+corner (SS, 0.63 V, 100 C) with 27 ps setup uncertainty and 5% derates, with ideal clocks before the tree. From
+the first full pass on they are sign-off's, with extracted parasitics, at SS for setup and at FF for hold. The
+record of each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,38 @@ column.
      - not run
      - 11,043 (design area)
 
+   * - `cts_1.rst`_
+     - 9e6fa3c (placed database)
+     - clock tree, trial global route
+     - +1.5 (placement parasitics)
+     - 0
+     - +10.0 at the flow's margin, 1,188 hold buffers
+     - 0 (trial global route)
+     - not run
+     - ``-``
+   * - `cts_2.rst`_
+     - 9e6fa3c (placed database)
+     - clock tree, global route
+     - +2.1 (global route)
+     - 0
+     - +10.0 at the flow's margin, 431 hold buffers
+     - 0
+     - not run
+     - ``-``
+   * - `full_1.rst`_
+     - 5f87a0d (flow of b91f242)
+     - GDS, whole sign-off
+     - -20.5
+     - -102.8
+     - +6.5
+     - 0
+     - 2 router markers, VDD-VSS short, 4 rules
+     - 8,222 (placed cells)
+
 .. _taps_cells.rst: taps_cells.rst
+.. _full_1.rst: full_1.rst
+.. _cts_1.rst: cts_1.rst
+.. _cts_2.rst: cts_2.rst
 .. _place_1.rst: place_1.rst
 .. _place_4.rst: place_4.rst
 .. _place_ci.rst: place_ci.rst

@@ -68,7 +68,9 @@ def check_outline_and_utilization(block, values, synth_block):
               f"{name} of the database {box} differs from the configuration {values.get(name)}")
 
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    placed = sum(cell_area(block, inst) for inst in block.getInsts())
+    # Fill and decap cells, which the routed block has in every gap, are not placed logic.
+    placed = sum(cell_area(block, inst) for inst in block.getInsts()
+                 if not re.match(r"(FILLER|DECAP)", inst.getMaster().getName()))
     utilization = 100 * placed / core_area
     print(f"outline {width:.3f} x {height:.3f} um, core {core_area:.0f} um2, placed utilization {utilization:.1f}%")
     check(utilization <= PLACED_UTILIZATION_MAX, f"placed utilization {utilization:.1f}% is over {PLACED_UTILIZATION_MAX}%")
@@ -258,6 +260,23 @@ def check_obs_register(block):
             net = next(i for i in inst.getITerms() if i.isInputSignal()).getNet()
 
 
+def scan_loads(net, limit=16):
+    """Scan flops whose SI the net reaches, through the hold buffers that repair puts in a chain."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if iterm.getMTerm().getName() == "SI":
+            found.append(inst)
+        elif limit and re.match(r"(BUF|HB)", master):
+            output = next((i for i in inst.getITerms() if i.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found += scan_loads(output.getNet(), limit - 1)
+    return found
+
+
 def check_scan(block):
     flops = [i for i in block.getInsts() if re.match(r"(DFF|SDF)", i.getMaster().getName())]
     scan = [i for i in flops if i.getMaster().getName().startswith("SDFH")]
@@ -283,8 +302,7 @@ def check_scan(block):
         while inst is not None and len(chain) <= len(scan):
             chain.append(inst)
             clocks.add(clock_root(inst.findITerm("CLK").getNet()))
-            loads = [i.getInst() for i in inst.findITerm("QN").getNet().getITerms()
-                     if i.getMTerm().getName() == "SI"] if inst.findITerm("QN").getNet() else []
+            loads = scan_loads(inst.findITerm("QN").getNet()) if inst.findITerm("QN").getNet() else []
             inst = loads[0] if len(loads) == 1 else None
         lengths.append(len(chain))
         check(len(clocks) == 1, f"chain {index} spans clocks {sorted(map(str, clocks))}")

@@ -1,0 +1,115 @@
+# ECO on the routed block: slew and setup repair against extracted parasitics, then incremental routing
+# Inputs from the environment: ECO_INPUT (5_2_route.odb), ECO_SPEF (the routed block's extraction, one RC set
+# for both corners), ECO_OUTPUT, ECO_REPORT.
+source [file join $::env(FLOW_DIR) views corners.tcl]
+define_corners slow fast
+foreach {corner tag} {slow ss fast ff} {
+    suppress_msg 1212
+    foreach file [corner_liberty_files $tag] {
+        read_liberty -corner $corner $file
+    }
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+source [file join $::env(FLOW_DIR) moresca_dpd.sdc]
+source [file join $::env(FLOW_DIR) set_rc.tcl]
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+set report [open $::env(ECO_REPORT) w]
+proc eco_figures {label} {
+    global report
+    set line [format "%-7s setup WNS %8.2f ps  TNS %10.2f ps  hold WNS %8.2f ps  slew violations %d" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::max_slew_violation_count]]
+    puts $line
+    puts $report $line
+}
+eco_figures before
+
+# M8 straps out
+# The M8 straps of the second grid run over the M2 to M9 via stacks of the other supply and short VDD to VSS at
+# every such crossing. They only doubled the M9 straps, which are the block's supply pins, so they go, with the
+# M8-M9 via arrays that joined them to M9. The via stacks from the rails have narrow M8 pads and stay.
+set block [ord::get_db_block]
+set wide [ord::microns_to_dbu 1.0]
+set removed_straps 0
+set removed_vias 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                if {[[$via getBottomLayer] getName] eq "M8" && min([$box getDX], [$box getDY]) > $wide} {
+                    odb::dbSBox_destroy $box
+                    incr removed_vias
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M8" && min([$box getDX], [$box getDY]) > $wide} {
+                odb::dbSBox_destroy $box
+                incr removed_straps
+            }
+        }
+    }
+}
+set line "ECO: $removed_straps M8 straps and $removed_vias M8-M9 via arrays removed"
+puts $line
+puts $report $line
+
+# Snapshot of places, masters and connections
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+# Extracted parasitics stay on the nets that repair leaves alone; new and split nets are estimated.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# Nets to reroute
+# A net is rerouted when one of its cells is new, moved or of another master.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed $inst
+    }
+}
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set line "ECO: [llength $changed] cells new, moved or resized, [dict size $nets] nets rerouted"
+puts $line
+puts $report $line
+global_connect
+global_route -end_incremental
+
+# Detailed route
+# The two pins of the upper capture SRAMs that face the SRAM below stay in violation whatever the router does,
+# so the iterations are capped well below the flow's 64.
+detailed_route -droute_end_iter 8 -verbose 1 \
+    -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt
+write_db $::env(ECO_OUTPUT)
+
+estimate_parasitics -global_routing
+eco_figures "after (estimated)"
+close $report
