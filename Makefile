@@ -64,7 +64,7 @@ ECO_RESULTS = $(BUILD)/results/asap7/moresca_dpd/$(ECO_VARIANT)
 eco:
 	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT) $(BUILD)/reports/asap7/moresca_dpd/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
 		ECO_REPORT=$(ECO_RESULTS)/eco_report.txt \

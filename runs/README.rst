@@ -7,6 +7,9 @@ corner (SS, 0.63 V, 100 C) with 27 ps setup uncertainty and 5% derates, with ide
 the first full pass on they are sign-off's, with extracted parasitics, at SS for setup and at FF for hold. The
 record of each run is in the file named in the first column.
 
+The RTL is frozen at commit 5f87a0d, the RTL of `full_1.rst`_. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit and in the record of the run that follows it.
+
 .. list-table::
    :header-rows: 1
 

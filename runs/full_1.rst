@@ -7,6 +7,13 @@ run (variant ``full1``), with the scan chains, the SRAM clock buffers and the AX
 place. ``flow/stamps.py`` shows that the flow files of the landing commit give the same stage hashes, so
 ``make gds`` rebuilds this database.
 
+Two earlier attempts of this run stopped in placement. The first ended at the close of global placement with
+``[ERROR EST-0104] inconsistent parasitics state``: ``insert_buffer`` for the scan enable ran after the chain
+edits had been made in the database, so that buffer is now made in the database too. In the trial databases
+before, the scan enable had kept one driver for 6,409 loads (61.9 ns of slew at SS), because ``repair_design``
+passes a net that case analysis holds constant; the resize stage now lifts the constant for its repair
+(``flow/pre_resize.tcl``), which gave the buffer tree of this run.
+
 Stage times on 8 threads, from the flow's log table:
 
 .. list-table::
@@ -69,10 +76,10 @@ Sign-off, ``signoff run signoff/moresca_dpd.toml -D variant=full1`` (whole, both
      - M7.W.2 (33), M8.L.1 (212), V8.S.1-2 (392), V8.W.1 (506), none of which stock blocks have
 
 The short comes from the power grid. The M8 straps form a grid of their own, and they were laid over the M2 to M9
-via stacks of the other supply: 759 places where a VDD stack's M8 pad touches a VSS strap or the reverse, found by
-an own search of the supply shapes. The M8 straps only double the M9 straps, which are the block's supply pins, so
-the ECO takes them out with their M8-M9 via arrays (29 straps, 245 arrays), after which the same search finds no
-touching pair. The drc rules on M7, M8 and V8 come from the wide via stacks of the grids (1.5 um M7 pads over the
+via stacks of the other supply: ``tests/check_supply_shorts.py`` finds 2,277 pairs of VDD and VSS shapes that
+touch on M8, the first a VSS strap at (2.842, 2.440) against a VDD stack pad at (8.948, 2.410), and none on other
+layers. The M8 straps only double the M9 straps, which are the block's supply pins, so
+the ECO takes them out with their M8-M9 via arrays (29 straps, 245 arrays). The drc rules on M7, M8 and V8 come from the wide via stacks of the grids (1.5 um M7 pads over the
 SRAMs, V8 arrays at a 0.114 um pitch); the grid needs to be drawn again in the next pass.
 
 The earlier trial of the logic checks on the clock-tree database found 918 crossings between ``clk`` and

@@ -46,6 +46,7 @@ run floorplan openroad -python -exit -no_splash tests/check_floorplan.py flow/co
     --synth "$results/1_synth.odb"
 run scan_arcs python3 tests/check_scan_arcs.py "$results/6_final.v"
 run scan_flush python3 tests/check_scan.py "$results/6_final.v"
+run supply_shorts openroad -python -exit -no_splash tests/check_supply_shorts.py "$results/6_final.odb"
 run vt_mix openroad -python -exit -no_splash tests/check_vt_mix.py "$results/6_final.odb"
 run clock_tree tclsh tests/check_clock_tree.tcl -db "$results/6_final.odb" -spef "$results/6_final.spef"
 run views make --no-print-directory check-views VARIANT="$variant"
