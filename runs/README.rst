@@ -86,8 +86,18 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 2 router markers, VDD-VSS short, 4 rules
      - 8,222 (placed cells)
+   * - `eco_1.rst`_
+     - 5f87a0d (flow and ECO of c588067)
+     - ECO on the routed database, GDS, whole sign-off
+     - +7.3
+     - 0
+     - +6.6
+     - 0
+     - 2 router markers, M7.W.2 (33)
+     - 8,223 (placed cells)
 
 .. _taps_cells.rst: taps_cells.rst
+.. _eco_1.rst: eco_1.rst
 .. _full_1.rst: full_1.rst
 .. _cts_1.rst: cts_1.rst
 .. _cts_2.rst: cts_2.rst

@@ -7,38 +7,50 @@ and a constant for LO leakage), captures what it sent and what the shared feedba
 equations for a new coefficient set with an FP32 LDL^H solver, and swaps the set in on a strobe that all eight
 abutted instances share.
 
-<img src="runs/layout_place.png" width="300" alt="moresca_dpd after placement">
+<img src="runs/layout_routed.png" width="300" alt="moresca_dpd after routing">
 
-The picture shows the placed block (`runs/place_ci.rst`): the transmit datapath fills the west column, the four
-capture SRAMs sit in the north-east corner and the Gram SRAM below them on the east edge.
+The picture shows the routed block of the first full pass (`runs/full_1.rst`, rendered by the flow's final
+report): the transmit datapath fills the west column, the four capture SRAMs sit in the north-east corner and the
+Gram SRAM below them on the east edge. The observation bus enters on the west edge and leaves on the east edge at
+the same height.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS, placed | 889 ps, WNS no worse than -45 ps | WNS 0, worst slack +6.2 ps (ideal clocks) | `runs/place_ci.rst`, 7635a21 |
-| Throughput | 1 sample per cycle | 16,384 samples in 16,384 cycles | bench `workload`, 7635a21 |
-| Latency, pin to pin | at most 14 cycles, equal for every TAPS | 12 at TAPS 1, 2 and 3 | bench `workload`, `tests/check_taps.py`, 7635a21 |
-| Update cycles | at most 987.6 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench `workload`, `tests/check_taps.py`, 7635a21 |
-| Size | about 50,000 cells, TAPS nearest it | 51,545 cells at TAPS = 2 (38,702 at 1, 63,716 at 3); 52,380 after the datapath fix | `runs/taps_cells.rst`, `runs/place_ci.rst` |
-| SLVT share | at most 35% of cells | 2.5% of placed cells | `runs/place_ci.rst`, 7635a21 |
-| Outline and starting utilization | height 1.3 times width, 54% | 120.04 x 156.06 um, 54.3% at the first synthesis | `runs/place_1.rst` |
-| Placed utilization | (record) | 59.9% | `runs/place_ci.rst`, 7635a21 |
-| Mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 20 of 20 (one equivalent survivor) | `runs/mutants.rst`, 687322e |
-| Clock insertion and skew | 350 ps, 80 ps | not built yet | |
-| Hold at FF, routing, IR drop, DRC, LVS | limits in `signoff/moresca_dpd.limits.toml` | not run yet | |
-| Arraying checks | two abutted instances, Liberty within 10 ps | not run yet | |
+Figures are from the whole sign-off runs of the first full pass (`runs/full_1.rst`) and of its ECO
+(`runs/eco_1.rst`), which is the current layout, at the commit named in each record.
+
+| Target | Specification | Measured | Run | Open |
+|---|---|---|---|---|
+| Core clock | 889 ps at SS and FF, both modes, extracted, 5% OCV | setup +7.3 ps at SS, hold +6.6 ps at FF (full_1 before the ECO: -20.5 ps, 14 endpoints) | `eco_1` | |
+| Throughput | 1 sample per cycle | 16,384 samples in 16,384 cycles | bench `workload` | |
+| Latency, pin to pin | at most 14 cycles, equal for every TAPS | 12 at TAPS 1, 2 and 3 | bench, `tests/check_taps.py` | |
+| Update cycles | at most 987.6 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench, `tests/check_taps.py` | |
+| Size | about 50,000 cells | 52,375 cells synthesized, 55,964 placed after scan, tree, repair and ECO | `eco_1` | |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | SS 273.6 ps and 42.5 ps, FF 165.0 ps and 26.5 ps; 38.3 ps between `clk` and `axi_clk` registers that exchange data | `tests/check_clock_tree.tcl` on `full_1` | |
+| SLVT share | at most 35% of cells | 2.8% | `tests/check_vt_mix.py` on `full_1` | |
+| Outline and starting utilization | height 1.3 times width, 54% | trial outline 120.042 x 156.06 um, 55.4% of it at the frozen RTL's synthesis; frozen outline 121.554 x 157.95 um for the next pass | `doc/specification.rst`, Floorplan | next pass |
+| Power, IR drop | limits in `signoff/moresca_dpd.limits.toml` | 64.8 mW on the workload, 1.59% static drop (limit 3%) | `full_1` | |
+| Routing, DRC, LVS | no marker | LVS clean after the ECO took out the M8 straps that shorted VDD to VSS; 2 router markers at the stacked SRAMs; DRC M7.W.2 (33) in the SRAM grid's via stacks | `eco_1` | `signoff/pending` |
+| Scan | eight chains, flush | 7 x 901/902 on `clk`, 93 on `axi_clk`, 8 of 8 chains flush | `tests/check_scan.py` on `full_1` | |
+| Arraying checks | two abutted instances; Liberty within 10 ps | bus setup +524.1 ps at SS, hold +56.9 ps at FF; SS, TT and FF models within 1.5 ps | `tests/check_array.py`, `tests/check_views.py` on `full_1` | |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.3%; 29 of 30 and 20 of 20 (one equivalent survivor) | CI, `runs/mutants.rst` | |
 
 ## State
 
-Closed: the specification and interface (`doc/`), the review table with a test or run for each finding, the
-bit-exact reference model with its closed loop (`python3 model/loop.py`: NMSE from -20.8 dB to -50.8 dB after one
-update), the RTL of every unit at full size, the self-checking testbench with nine runs, constraints for `func` and
-`shift`, and the flow through placement on the designed floorplan with scan flops and clock gates in.
+The RTL is frozen at commit 5f87a0d: later RTL changes need a reason from a report, a review finding or a failing
+test. The first full pass took it from synthesis to GDS with scan chains, clock trees for both clocks, routing on M2
+to M7 and a GDS from the platform's layer map, and the whole sign-off ran once in both modes (`runs/full_1.rst`). An
+ECO on the routed database (`make eco`) repaired the setup and slew misses and took out the M8 straps that shorted
+the supplies (`runs/eco_1.rst`); its whole sign-off run passes 23 checks. Nothing is signed off: what still fails
+stands in `signoff/pending` with its figure and the fix planned for the next pass (a gap between the stacked
+SRAMs, narrower via stacks in the SRAM grid, no M8 straps in `flow/pdn.tcl`, and the frozen outline). The hand-off
+SDC of `make views` still sources the sign-off command's `sdc.tcl` for `at_mean_arrival`, so an integrator needs
+a copy with the reference pins written out; that is open too.
 
-Open: scan chain stitching and the scan flush, the clock trees, routing, GDS, the whole sign-off run in both modes,
-the two arraying checks and the RTL freeze. Nothing is signed off. The whole sign-off run has not been made yet, so no
-item stands in `signoff/pending`; the checks that CI runs (lock, design, bench, mutants and the early run) pass.
+The own checks that the command does not make are in `tests/`: scan arcs and scan flush, four-state reset, latency
+and update cycles at every TAPS, Vt mix, clock insertion and skew at SS, TT and FF, floorplan, utilization and pin
+placement, the timing views against the extracted netlist, and the flat row of two instances. Each was seen to fail
+on a bad input.
 
 ## Layout of the repository
 
@@ -61,16 +73,20 @@ module (`$PYTHON_EXE`) and Python 3 with numpy.
 
 ## Commands
 
-The test command is `make ci`. It runs `signoff run signoff/moresca_dpd.toml --only lock,design,bench,mutants`, the
-flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check,
+The test command is `make ci`. It runs `signoff run signoff/moresca_dpd.toml --only
+lock,design,bench,mutants,coverage`, the flow through placement (`make place`, which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on
+the placed database, the floorplan and scan check, the scan arcs and flush on the placed netlist, and
 `tests/check_taps.py` and `tests/check_reset_x.py`, and ends with a line of passed and failed checks. `.ci/run`
-installs what is missing and calls it.
+installs what is missing and calls it. Routing and the whole sign-off take about three hours and are not part of
+CI; `make signoff` runs them.
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant) |
-| `make early` | early sign-off of the placed database |
-| `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make picture` | `runs/layout_place.png` from the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant); a stage is kept while the content of its inputs is unchanged |
+| `make eco` | the ECO on the routed database, as the variant `NAME_eco` with its own GDS |
+| `make signoff` | GDS, ECO, timing views, the whole `signoff run` and `tests/own_checks.sh` |
+| `make views` | hand-off views in `build/flow/views`: LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make early`, `make check-floorplan`, `make scan-check` | early sign-off, floorplan check and scan checks of the placed database |
+| `make picture`, `make picture-routed` | `runs/layout_place.png`, `runs/layout_routed.png` |
 | `python3 tests/make_cases.py` | regenerates `tests/cases/` from the model |
