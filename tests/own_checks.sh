@@ -8,13 +8,7 @@ logs=build/own_checks/$variant
 mkdir -p "$logs"
 export TMPDIR=/tmp
 
-passed=0
-failed=0
-listed=0
-
-listed_miss() {
-    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
+source tests/tally.sh
 
 run() {
     local name=$1
@@ -22,16 +16,7 @@ run() {
     "$@" > "$logs/$name.log" 2>&1
     local status=$?
     tail -n 12 "$logs/$name.log"
-    if [ "$status" -eq 0 ]; then
-        echo "PASS $name"
-        passed=$((passed + 1))
-    elif listed_miss "$name"; then
-        echo "MISS $name (listed in signoff/pending)"
-        listed=$((listed + 1))
-    else
-        echo "FAIL $name"
-        failed=$((failed + 1))
-    fi
+    record "$name" "$status"
 }
 
 for file in 6_final.odb 6_final.v 6_final.spef 1_synth.odb; do
