@@ -26,13 +26,13 @@ Figures are from the whole sign-off runs of the first full pass (`runs/full_1.rs
 | Latency, pin to pin | at most 14 cycles, equal for every TAPS | 12 at TAPS 1, 2 and 3 | bench, `tests/check_taps.py` | |
 | Update cycles | at most 987.6 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench, `tests/check_taps.py` | |
 | Size | about 50,000 cells | 52,375 cells synthesized, 55,964 placed after scan, tree, repair and ECO | `eco_1` | |
-| Clock insertion and skew | 350 ps, 80 ps, every corner | SS 273.6 ps and 42.5 ps, FF 165.0 ps and 26.5 ps; 38.3 ps between `clk` and `axi_clk` registers that exchange data | `tests/check_clock_tree.tcl` on `full_1` | |
-| SLVT share | at most 35% of cells | 2.8% | `tests/check_vt_mix.py` on `full_1` | |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | SS 272.2 ps and 42.4 ps, FF 164.2 ps and 26.4 ps; 38.4 ps between `clk` and `axi_clk` registers that exchange data | `tests/check_clock_tree.tcl` on `eco_1` | |
+| SLVT share | at most 35% of cells | 2.8% | `tests/check_vt_mix.py` on `eco_1` | |
 | Outline and starting utilization | height 1.3 times width, 54% | trial outline 120.042 x 156.06 um, 55.4% of it at the frozen RTL's synthesis; frozen outline 121.554 x 157.95 um for the next pass | `doc/specification.rst`, Floorplan | next pass |
 | Power, IR drop | limits in `signoff/moresca_dpd.limits.toml` | 64.8 mW on the workload, 1.59% static drop (limit 3%) | `full_1` | |
 | Routing, DRC, LVS | no marker | LVS clean after the ECO took out the M8 straps that shorted VDD to VSS; 2 router markers at the stacked SRAMs; DRC M7.W.2 (33) in the SRAM grid's via stacks | `eco_1` | `signoff/pending` |
-| Scan | eight chains, flush | 7 x 901/902 on `clk`, 93 on `axi_clk`, 8 of 8 chains flush | `tests/check_scan.py` on `full_1` | |
-| Arraying checks | two abutted instances; Liberty within 10 ps | bus setup +524.1 ps at SS, hold +56.9 ps at FF; SS, TT and FF models within 1.5 ps | `tests/check_array.py`, `tests/check_views.py` on `full_1` | |
+| Scan | eight chains, flush | 7 x 901/902 on `clk`, 93 on `axi_clk`, 8 of 8 chains flush | `tests/check_scan.py` on `eco_1` | |
+| Arraying checks | two abutted instances; Liberty within 10 ps | bus setup +524.3 ps at SS, hold +58.6 ps at FF; SS, TT and FF models within 1.5 ps | `tests/check_array.py`, `tests/check_views.py` on `eco_1` | |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.3%; 29 of 30 and 20 of 20 (one equivalent survivor) | CI, `runs/mutants.rst` | |
 
 ## State
@@ -47,7 +47,7 @@ SRAMs, narrower via stacks in the SRAM grid, no M8 straps in `flow/pdn.tcl`, and
 SDC of `make views` still sources the sign-off command's `sdc.tcl` for `at_mean_arrival`, so an integrator needs
 a copy with the reference pins written out; that is open too.
 
-The own checks that the command does not make are in `tests/`: scan arcs and scan flush, four-state reset, latency
+The own checks that the command does not make are in `tests/`: scan arcs and scan flush, supply shorts, four-state reset, latency
 and update cycles at every TAPS, Vt mix, clock insertion and skew at SS, TT and FF, floorplan, utilization and pin
 placement, the timing views against the extracted netlist, and the flat row of two instances. Each was seen to fail
 on a bad input.
