@@ -63,8 +63,8 @@ in the via stacks over the SRAMs) and on pending rows that no longer had a failu
 short and three DRC rules), which were then taken out of ``signoff/pending``. The run wrote ``runs/signoff.csv``.
 The M8 pads and V8 arrays that broke M8.L.1, V8.S.1-2 and V8.W.1 all belonged to the removed straps.
 
-Own checks on this variant, all passing: floorplan, scan arcs, scan flush (8 of 8), supply shorts, Vt mix, clock
-tree (SS insertion at most 272.2 ps, skew 42.4 ps, 38.4 ps between the two clocks' exchanging registers; FF
+Own checks on this variant, all passing: floorplan, scan arcs, scan flush (8 of 8), supply shorts, Vt mix (SLVT 2.9% of
+cells), clock tree (SS insertion at most 272.2 ps, skew 42.4 ps, 38.4 ps between the two clocks' exchanging registers; FF
 164.2 ps and 26.4 ps), views (within 1.5 ps), flat row (bus setup +524.3 ps at SS, bus hold +58.6 ps at FF, hold
 inside an instance +6.6 ps flat and alone), four-state reset and latency at every TAPS. The run of
 ``tests/own_checks.sh full1_eco`` stopped after the views check because the script was edited while it ran; the

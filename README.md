@@ -27,7 +27,7 @@ Figures are from the whole sign-off runs of the first full pass (`runs/full_1.rs
 | Update cycles | at most 987.6 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench, `tests/check_taps.py` | |
 | Size | about 50,000 cells | 52,375 cells synthesized, 55,964 placed after scan, tree, repair and ECO | `eco_1` | |
 | Clock insertion and skew | 350 ps, 80 ps, every corner | SS 272.2 ps and 42.4 ps, FF 164.2 ps and 26.4 ps; 38.4 ps between `clk` and `axi_clk` registers that exchange data | `tests/check_clock_tree.tcl` on `eco_1` | |
-| SLVT share | at most 35% of cells | 2.8% | `tests/check_vt_mix.py` on `eco_1` | |
+| SLVT share | at most 35% of cells | 2.9% | `tests/check_vt_mix.py` on `eco_1` | |
 | Outline and starting utilization | height 1.3 times width, 54% | trial outline 120.042 x 156.06 um, 55.4% of it at the frozen RTL's synthesis; frozen outline 121.554 x 157.95 um for the next pass | `doc/specification.rst`, Floorplan | next pass |
 | Power, IR drop | limits in `signoff/moresca_dpd.limits.toml` | 64.8 mW on the workload, 1.59% static drop (limit 3%) | `full_1` | |
 | Routing, DRC, LVS | no marker | LVS clean after the ECO took out the M8 straps that shorted VDD to VSS; 2 router markers at the stacked SRAMs; DRC M7.W.2 (33) in the SRAM grid's via stacks | `eco_1` | `signoff/pending` |
