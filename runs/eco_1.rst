@@ -61,6 +61,11 @@ Sign-off, ``signoff run signoff/moresca_dpd.toml -D variant=full1_eco --record``
 The run passes 23 checks. It failed on routing (the two markers at the stacked SRAMs), drc (M7.W.2, 33 markers
 in the via stacks over the SRAMs) and on pending rows that no longer had a failure under them (setup, slew, the
 short and three DRC rules), which were then taken out of ``signoff/pending``. The run wrote ``runs/signoff.csv``.
+A second whole run on the same database with the final ``signoff/pending`` ended::
+
+    SIGNOFF OPEN moresca_dpd (not signed off): 27 passed; open: routing, drc; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
 The M8 pads and V8 arrays that broke M8.L.1, V8.S.1-2 and V8.W.1 all belonged to the removed straps.
 
 Own checks on this variant, all passing: floorplan, scan arcs, scan flush (8 of 8), supply shorts, Vt mix (SLVT 2.9% of

@@ -41,7 +41,8 @@ The RTL is frozen at commit 5f87a0d: later RTL changes need a reason from a repo
 test. The first full pass took it from synthesis to GDS with scan chains, clock trees for both clocks, routing on M2
 to M7 and a GDS from the platform's layer map, and the whole sign-off ran once in both modes (`runs/full_1.rst`). An
 ECO on the routed database (`make eco`) repaired the setup and slew misses and took out the M8 straps that shorted
-the supplies (`runs/eco_1.rst`); its whole sign-off run passes 23 checks. Nothing is signed off: what still fails
+the supplies (`runs/eco_1.rst`); its whole sign-off run ends SIGNOFF OPEN, with 27 checks passed and routing and
+drc open. Nothing is signed off: what still fails
 stands in `signoff/pending` with its figure and the fix planned for the next pass (a gap between the stacked
 SRAMs, narrower via stacks in the SRAM grid, no M8 straps in `flow/pdn.tcl`, and the frozen outline). The hand-off
 SDC of `make views` still sources the sign-off command's `sdc.tcl` for `at_mean_arrival`, so an integrator needs
