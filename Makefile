@@ -65,6 +65,7 @@ clean:
 # again. The result is the variant NAME_eco, which the flow's last steps fill, report and stream.
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(BUILD)/results/asap7/moresca_dpd/$(ECO_VARIANT)
+ECO_LOGS = $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)
 .PHONY: eco
 eco:
 	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT) $(BUILD)/reports/asap7/moresca_dpd/$(ECO_VARIANT)
@@ -72,8 +73,12 @@ eco:
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
-		ECO_REPORT=$(ECO_RESULTS)/eco_report.txt ECO_LOG=$(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)/eco.log \
-		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)/eco.log 2>&1
+		ECO_REPORT=$(ECO_RESULTS)/eco_report.txt ECO_PLACED=$(ECO_RESULTS)/eco_placed.odb \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || \
+	{ grep -q 'DRT-1231' $(ECO_LOGS)/eco.log && \
+	  ECO_PLACED=$(ECO_RESULTS)/eco_placed.odb ECO_LOG=$(ECO_LOGS)/eco.log ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
+		ECO_REPORT=$(ECO_RESULTS)/eco_report.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl > $(ECO_LOGS)/eco_route.log 2>&1; }
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Scan checks on a netlist written from a database

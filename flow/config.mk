@@ -55,6 +55,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+# The third pass left 19 pins 2 to 37 ps (up to 11%) over the 320 ps slew limit at SS once extracted: two long
+# NAND2x1 nets and scan enable branches, all below the limit on the estimates. Slew is repaired to 20% inside
+# the limit at the resize stage and again on the global route's parasitics.
+export SLEW_MARGIN = 20
 
 # Clock tree
 # Port budgets count from the mean clock arrival, so the SDC is read again once the tree exists and timing is

@@ -45,23 +45,62 @@ puts $report $line
 
 # Repair
 # Extracted parasitics stay on the nets that repair leaves alone; new and split nets are estimated.
+# Slew first; setup by threshold-voltage swaps alone, which keep every pin where it was, and by the other moves
+# only if swaps leave a miss; hold only where it is missed, since the flow kept its margin.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta 5]} {
+    repair_timing -setup -setup_margin 5 -sequence vt_swap
+}
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 0
+}
 detailed_placement
 check_placement
 
-# Nets to reroute
-# A net is rerouted when one of its cells is new, moved or of another master.
+# Changed cells
+# A cell that is new, moved or of another master is a change. A threshold-voltage swap in place (same site,
+# size and cell apart from its flavour) keeps every pin shape, so its nets keep their wires.
+proc eco_base_master {name} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $name {} base
+    return $base
+}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    set master [$inst getMaster]
+    set now [list {*}[$inst getLocation] [$master getName]]
+    if {![dict exists $before $name]} {
         lappend changed $inst
+        continue
     }
+    set was [dict get $before $name]
+    if {$was eq $now} continue
+    if {[lrange $was 0 1] eq [lrange $now 0 1] && \
+        [eco_base_master [lindex $was 2]] eq [eco_base_master [$master getName]]} {
+        incr swapped
+        continue
+    }
+    lappend changed $inst
 }
+set line "ECO: $swapped cells swapped to another threshold voltage in place, [llength $changed] cells new, moved or resized"
+puts $line
+puts $report $line
+
+if {![llength $changed]} {
+    # Nothing to route: the wires stand as they were
+    global_route -end_incremental
+    write_db $::env(ECO_OUTPUT)
+    eco_figures "after"
+    close $report
+    exit
+}
+
+# Nets to reroute
 # Untouched cells beside a changed one have their signal nets rerouted as well: the router can stop with
 # DRT-1231 on a pin of such a cell whose access a new neighbour took.
 set margin [ord::microns_to_dbu 1.0]
@@ -102,47 +141,28 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set line "ECO: [llength $changed] cells new, moved or resized, [dict size $nets] nets of these and their neighbours rerouted"
+set line "ECO: [dict size $nets] nets of these and their neighbours rerouted"
 puts $line
 puts $report $line
 global_connect
 global_route -end_incremental
 
-# Detailed route
-# Only the touched nets have new guides, so a few iterations are enough. The router can stop with DRT-1231 on
-# a pin of a cell that the ECO left in place, whose access a new neighbour took. The nets of that cell are then
-# unrouted too, given new guides, and the routing runs again.
-set route_attempts 0
-while {[catch {detailed_route -droute_end_iter 8 -verbose 1 \
-                   -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt} message]} {
-    incr route_attempts
+# The placed and globally routed ECO, for flow/eco_route.tcl if this session's router stops
+write_db $::env(ECO_PLACED)
+eco_figures "placed"
+close $report
 
-    # The error's text is in the session's log, not in the message
-    set log [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $log]]
-    close $log
-    if {$route_attempts > 3 || $message ne "DRT-1231" || ![llength $pins]} {
-        utl::error FLW 930 "ECO routing failed: $message"
-    }
-    set inst_name [lindex $pins end]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        utl::error FLW 931 "ECO routing failed on $inst_name, which the database does not hold"
-    }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    set line "ECO: no access to a pin of $inst_name, its nets unrouted and routed again"
-    puts $line
-    puts $report $line
+# Detailed route of the touched nets
+# Only they have new guides, so a few iterations are enough. The router can stop with DRT-1231 on a pin of a
+# cell that the ECO left in place; a second attempt in this session began the whole routing again. On that
+# error the session ends with an error and flow/eco_route.tcl routes ECO_PLACED from its guides in a session of
+# its own.
+if {[catch {detailed_route -droute_end_iter 8 -verbose 1 \
+                -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt} message]} {
+    utl::error FLW 930 "ECO routing stopped: $message"
 }
 write_db $::env(ECO_OUTPUT)
-
+set report [open $::env(ECO_REPORT) a]
 estimate_parasitics -global_routing
 eco_figures "after (estimated)"
 close $report

@@ -36,7 +36,7 @@ STAGES = [
      ["GPL_ROUTABILITY_DRIVEN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY", "POST_GLOBAL_PLACE_TCL",
       "PRE_RESIZE_TCL", "POST_DETAIL_PLACE_TCL", "TNS_END_PERCENT", "SETUP_MOVE_SEQUENCE", "SKIP_LAST_GASP",
       "MAX_FANOUT", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",
-      "CELL_PAD_IN_SITES_DETAIL_PLACEMENT"]),
+      "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "SLEW_MARGIN", "CAP_MARGIN"]),
     ("cts", ["4_"], ["flow/set_rc.tcl", "flow/pre_cts.tcl", "flow/clock_leaves.tcl", "flow/sram_clocks.tcl",
                      "flow/post_cts.tcl"],
      ["CTS_BUF_LIST", "CTS_ARGS", "PRE_CTS_TCL", "SKIP_CTS_REPAIR_TIMING", "HOLD_SLACK_MARGIN",
