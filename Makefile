@@ -18,8 +18,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(VARIANT) TAPS=$(TAPS) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-# Results are kept by the content of their inputs, not their dates
-STAMPS = $(PYTHON) flow/stamps.py $(RESULTS) TAPS=$(TAPS)
+# Results are kept by the content of their inputs, not their dates. A stage variable given on make's command
+# line counts too.
+STAMP_VARIABLES = GPL_TIMING_DRIVEN
+STAMP_OVERRIDES = $(foreach v,$(STAMP_VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)=$($(v))))
+STAMPS = $(PYTHON) flow/stamps.py $(RESULTS) TAPS=$(TAPS) $(STAMP_OVERRIDES)
 
 .PHONY: all synth floorplan place cts grt route gds check-floorplan early clean
 

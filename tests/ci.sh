@@ -40,17 +40,20 @@ function_job=$!
 ) &
 own_job=$!
 
-# Flow through placement, with its own checks for unconstrained endpoints, unmatched constraints, macros and supplies
-make place NUM_CORES=6 CHECK_FLOORPLAN=0 > build/ci/flow.log 2>&1
+# Flow through placement, with its own checks for unconstrained endpoints, unmatched constraints, macros and supplies.
+# CI places as the variant ci, without the placer's timing-driven mode: global placement then takes about 1.5
+# minutes against 19.5 (runs/place_ci.rst). The checks below read constraints, taps, macros, pins, scan and the
+# placed area, which the resize stage's repair still sets; the timed placement is make place's.
+make place VARIANT=ci GPL_TIMING_DRIVEN=0 NUM_CORES=6 CHECK_FLOORPLAN=0 > build/ci/flow.log 2>&1
 record flow $?
 tail -n 20 build/ci/flow.log
 
 # Three independent checks of the placed database at once
-make early > build/ci/early.log 2>&1 &
+make early VARIANT=ci > build/ci/early.log 2>&1 &
 early_job=$!
-make check-floorplan > build/ci/check_floorplan.log 2>&1 &
+make check-floorplan VARIANT=ci > build/ci/check_floorplan.log 2>&1 &
 floorplan_job=$!
-make scan-check > build/ci/scan_check.log 2>&1 &
+make scan-check VARIANT=ci > build/ci/scan_check.log 2>&1 &
 scan_job=$!
 wait "$early_job"
 record early $?
