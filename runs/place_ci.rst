@@ -32,3 +32,22 @@ SLVT share of placed cells   12.1%        2.4%         2.5%
 The Vt shares were counted from ``3_place.odb`` by master name (RVT 75.7%, LVT 21.8%, SLVT 2.5% of 53,322 cells).
 The slack is with ideal clocks, both corners loaded in one session and no extracted parasitics. Hold, the clock trees
 and routing were not run.
+
+Placement without the timing-driven mode (commit cde39dc)
+=========================================================
+
+In the third full pass the placer's global step (``3_3_place_gp``) took 19 min 32 s of the flow's 26 minutes up to
+the placed database, nearly all of it in its two timing-driven rounds (each a whole timing update and
+``repair_design`` inside the placer). The same step with ``GPL_TIMING_DRIVEN=0``, on that pass's ``3_2_place_iop.odb``
+at four threads, took 76 s. CI therefore places as its own variant ``ci`` with that setting, and the stamps count
+a stage variable given on make's command line, so a later ``make place`` of the variant ``base`` is never served
+this placement. The checks that follow read constraints, taps, macros, pins, scan and the placed area; the timed
+placement is ``make place``'s, and the full passes use it.
+
+A clean clone of cde39dc, run as CI runs it (``env -i`` with an empty HOME, ``.ci/run``), passed 8 of 8 in 1,030 s
+(17.2 minutes), against 1,732 s for 7125b05. The machine was not idle: a full flow on eight threads and an ECO on
+six ran beside it. Its stage times: synthesis 4:47, floorplan 1:52 in five steps, global placement 1:36, resize
+2:46, detailed placement 2:31. Its floorplan check: placed utilization 59.1% (58.4% in the timed placement of the
+third pass), synthesized 54.9%, gaps 2.160 um, channel 8.000 um, 6,405 scan flops in chains of 902, 902, 902, 902,
+902, 901, 901 and 93. The early sign-off passed lock, placement (taps, 53,926 cells), exceptions (3 of 3),
+constrained (19 of 19) and sdc (21 of 21), with 26,569 timed endpoints.

@@ -102,8 +102,10 @@ The test command is `make ci`. It runs `signoff run signoff/moresca_dpd.toml --o
 lock,design,bench,mutants,coverage`, the flow through placement (`make place`, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), and then side by side
 `signoff run --early` on the placed database, the floorplan check and the scan arcs and flush on the placed
-netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. It ends
-with a line of passed and failed checks; a clean-clone run of commit 7125b05 took 29 minutes (1,732 s, 8 passed), against 37 minutes before the placed-database checks ran side by side. `.ci/run` installs what is missing and calls
+netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI places as its own variant
+`ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line of passed and failed
+checks; a clean-clone run of commit cde39dc took 17 minutes (1,030 s, 8 passed, on a loaded machine), against 29
+minutes for 7125b05 and 37 before that. `.ci/run` installs what is missing and calls
 it. Routing and the whole sign-off take about three hours and are not part of CI; `make signoff` runs them.
 
 | Command | Result |
