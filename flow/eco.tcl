@@ -48,7 +48,12 @@ puts $report $line
 # Slew first; setup by threshold-voltage swaps alone, which keep every pin where it was, and by the other moves
 # only if swaps leave a miss; hold only where it is missed, since the flow kept its margin.
 global_route -start_incremental
+# scan_en is a constant under the SDC's case analysis, and repair_design passes a constant net by, which left
+# 11 scan enable pins 2 to 6 ps over the slew limit after the ECO of eco_2. It is lifted for the slew repair and
+# set again, as the SDC sets it in func, before timing repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {[sta::worst_slack_cmd max] < [sta::time_ui_sta 5]} {
     repair_timing -setup -setup_margin 5 -sequence vt_swap
 }

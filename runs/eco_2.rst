@@ -1,0 +1,36 @@
+==================================================================
+eco_2: the ECO of commit 448ba0b on the third pass's routed database
+==================================================================
+
+``make eco NUM_CORES=6`` (ECO of 448ba0b) on the routed database of `full_3.rst`_, to try the changed ECO before
+the fourth pass reached it. Since `full_3.rst`_ its script swaps threshold voltage in place first (no new
+wires), repairs hold only where it is missed, writes its placed and globally routed database before detailed
+routing, and when its router stops with DRT-1231 ``make eco`` routes that database in a second OpenROAD session
+(``flow/eco_route.tcl``), after unrouting the nets of each cell that the error names. The script's report::
+
+    before  setup WNS     5.83 ps  TNS       0.00 ps  hold WNS     4.79 ps  slew violations 19
+    ECO: 0 clock leaf buffers moved to their sinks
+    ECO: 0 cells swapped to another threshold voltage in place, 7 cells new, moved or resized
+    ECO: 183 nets of these and their neighbours rerouted
+    placed  setup WNS     5.83 ps  TNS       0.00 ps  hold WNS     4.79 ps  slew violations 17
+    ECO route: no access to a pin of datapath.tree\[0\].stage7_sum\[0\]$_DFF_P_ in the first session; its 4 routed nets unrouted
+    ECO route: routed in a session of its own
+
+``repair_design`` put 7 buffers on the 4 nets over the slew limit; setup and hold needed nothing (the hold
+repair of `full_3.rst`_'s ECO had added one buffer only because it repaired to 5 ps). The "placed" line still
+reads the extracted parasitics of the nets that the buffers split, so its slew count means nothing; sign-off
+extracts afresh.
+
+The first session's router went from 615 violations after its first iteration to 93 after its second and
+stopped in its third, as in the second and third passes::
+
+    [ERROR DRT-1231] Pin datapath.tree\[0\].stage7_sum\[0\]$_DFF_P_/SE does not have access point
+    [ERROR FLW-0930] ECO routing stopped: DRT-1231
+
+The second session read the placed database, unrouted the 4 nets of that flop, computed pin access for every
+cell afresh and routed from the stored guides: 620, 100, 96, 4, 4 and 0 violations after its six iterations,
+36 minutes on six threads beside another flow. The flow's fill, final report and GDS steps then ran on the
+result as the variant ``base_eco``. So the router's stop comes from the first session's pin access, which does
+not see a new neighbour of an untouched cell; a session of its own does.
+
+.. _full_3.rst: full_3.rst
