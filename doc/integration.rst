@@ -403,9 +403,9 @@ outline and supply. The chip grid joins the block at these M9 straps.
 
 The static drop limit is 3% per rail, 19 mV at 0.63 V. The drop in the chip grid
 down to the M9 straps and the drop inside the block add, so the limit is shared
-between the block and the chip grid. The block's own drop in the sign-off run of
-``runs/full_3.rst`` is 12.5 mV (1.78%) on VDD and 15.5 mV (2.21%) on VSS, both worst at the Gram SRAM, fed over
-the M9 straps with ideal supplies. The chip grid may use what is left of the 3%.
+between the block and the chip grid. The block's own drop in the sign-off run of release 1.0
+(``runs/full_4.rst``) is 12.5 mV (1.78%) on VDD and 15.5 mV (2.21%) on VSS, both worst at the Gram SRAM, fed
+over the M9 straps with ideal supplies. The chip grid may use what is left of the 3%.
 The block's analysis draws 3 mW for each fakeram_256x64 and 4 mW for the
 fakeregfile_128x64, an assumption in place of a macro power model, so the block's
 figure is an estimate.
@@ -524,10 +524,10 @@ models start or end at standard-cell registers and pass through no SRAM.
 What was run
 ============
 
-The views were written by ``make views VARIANT=base`` from the routed database of the third full pass
-(``runs/full_3.rst``), which is not signed off: its ECO stage stops in the router, and 19 pins stay over the
-slew limit at SS (``signoff/pending``). On that database the own checks compared the three Liberty models with
-the extracted netlist and timed two abutted instances flat (``tests/check_views.py``,
-``tests/check_array.py``), and ``tests/check_row.py`` simulated the row of eight at RTL. Their figures, and
-what was not run, are in ``runs/full_3.rst`` and ``runs/README.rst``. No chip-level timing, grid or DRC run
-exists.
+The views of release 1.0 were written by ``make signoff`` (which runs ``make views VARIANT=base_eco``) from the
+routed database of the fourth full pass (``runs/full_4.rst``), whose whole sign-off run ended SIGNOFF PASS. In
+the same run the own checks compared the three Liberty models with the extracted netlist (within 1.5 ps) and
+timed two abutted instances flat (bus setup +554.6 ps at SS, bus hold +57.2 ps at FF, hold inside an instance
+the same flat and alone) (``tests/check_views.py``, ``tests/check_array.py``), and ``tests/check_row.py``
+simulated the row of eight at RTL in CI. Their figures, and what was not run, are in ``runs/full_4.rst`` and
+``runs/README.rst``. No chip-level timing, grid or DRC run exists.

@@ -122,8 +122,29 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's
      - 8,161 (placed cells)
+   * - `eco_2.rst`_
+     - 5f87a0d (ECO of 448ba0b on `full_3.rst`_)
+     - ECO, routed in a session of its own after DRT-1231, GDS, whole sign-off
+     - +6.0
+     - 0
+     - +3.5
+     - 0
+     - 0 router markers, no rule beyond a stock block's; 11 scan enable pins over the slew limit
+     - 8,162 (placed cells)
+   * - `full_4.rst`_ (release 1.0)
+     - 5f87a0d (``make signoff`` at b8e5b49, clean checkout)
+     - GDS, ECO (no change), whole sign-off: SIGNOFF PASS, own checks 11 of 11
+     - +6.3
+     - 0
+     - +3.4
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,280 (placed cells)
 
 .. _taps_cells.rst: taps_cells.rst
+.. _eco_2.rst: eco_2.rst
+.. _full_4.rst: full_4.rst
+.. _release_1.0.rst: release_1.0.rst
 .. _eco_1.rst: eco_1.rst
 .. _full_2.rst: full_2.rst
 .. _full_3.rst: full_3.rst

@@ -1,6 +1,6 @@
-==================================================================
+====================================================================
 eco_2: the ECO of commit 448ba0b on the third pass's routed database
-==================================================================
+====================================================================
 
 ``make eco NUM_CORES=6`` (ECO of 448ba0b) on the routed database of `full_3.rst`_, to try the changed ECO before
 the fourth pass reached it. Since `full_3.rst`_ its script swaps threshold voltage in place first (no new
@@ -32,5 +32,18 @@ cell afresh and routed from the stored guides: 620, 100, 96, 4, 4 and 0 violatio
 36 minutes on six threads beside another flow. The flow's fill, final report and GDS steps then ran on the
 result as the variant ``base_eco``. So the router's stop comes from the first session's pin access, which does
 not see a new neighbour of an untouched cell; a session of its own does.
+
+Sign-off of that variant, ``signoff run signoff/moresca_dpd.toml -D variant=base_eco -j 6 --out
+build/signoff_fb`` (whole, without ``--record``), ended::
+
+    SIGNOFF FAIL moresca_dpd (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail slew/func/SS: 11 pins over; worst datapath.tap_line[1].digits[24]$_DFF_P_/SE 0.3261 ns (at most 0.32), ...
+
+(the slew rows had left ``signoff/pending`` in b8e5b49, hence FAIL rather than OPEN). The two NAND2x1 nets were
+repaired; the 11 scan enable pins (322 to 326 ps) were not, because ``scan_en`` is a constant under the SDC's case
+analysis in the ECO session and ``repair_design`` passes a constant net by, as at the resize stage before
+``flow/pre_resize.tcl`` lifted it. Commit 8cf6163 lifts it in the ECO as well. Everything else passed: routing
+(0 router markers), drc (0 judged markers), lvs, slack (setup +6.0 ps at SS in ``func``, +571.6 ps in ``shift``,
+hold +3.5 ps at FF, TT +157.0 / +14.3 ps), ir (2.21%), power (64.6 mW), 55,760 placed cells, 8,161.9 um2.
 
 .. _full_3.rst: full_3.rst

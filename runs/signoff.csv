@@ -6,18 +6,18 @@ moresca_dpd,bench_latency_cycles,12
 moresca_dpd,bench_transmit_from_ns,206
 moresca_dpd,bench_transmit_to_ns,45615
 moresca_dpd,bench_update_cycles,42918
-moresca_dpd,cell_area_um2,8161.36
+moresca_dpd,cell_area_um2,8279.82
 moresca_dpd,core_area_um2,18898.8
 moresca_dpd,die_area_um2,19199.5
 moresca_dpd,excepted_endpoints,15
 moresca_dpd,exceptions,4
-moresca_dpd,hold_slack_ns,0.004789
+moresca_dpd,hold_slack_ns,0.003449
 moresca_dpd,max_delays_ns,0.889
 moresca_dpd,period_ns,0.889
-moresca_dpd,power_mw,64.6052
+moresca_dpd,power_mw,64.6413
 moresca_dpd,samples_per_cycle,1
-moresca_dpd,setup_slack_ns,0.005831
+moresca_dpd,setup_slack_ns,0.00626
 moresca_dpd,synth_cells,52375
 moresca_dpd,timed_endpoints,26569
 moresca_dpd,update_cycles_per_coefficient_squared,529.852
-moresca_dpd,wire_length_um,364348
+moresca_dpd,wire_length_um,364629

@@ -7,54 +7,60 @@ and a constant for LO leakage), captures what it sent and what the shared feedba
 equations for a new coefficient set with an FP32 LDL^H solver, and swaps the set in on a strobe that all eight
 abutted instances share.
 
-<img src="runs/layout_routed.png" width="300" alt="moresca_dpd after routing">
+<img src="runs/layout_routed.png" width="300" alt="moresca_dpd, routed, release 1.0">
 
-The picture shows the routed block of the third full pass (`runs/full_3.rst`, rendered by the flow's final
-report): the transmit datapath fills the west column, the four capture SRAMs sit in the north-east corner, two by
-two with a 2.16 um gap in each column, and the Gram SRAM below them on the east edge. The observation bus enters on
-the west edge and leaves on the east edge at the same height.
+**Release 1.0 is commit b8e5b49 (tag `v1.0`), and the block is signed off.** `make signoff` from a clean checkout
+at that commit rebuilt it from the RTL to GDS, with the ECO, and its whole sign-off run ended
+`SIGNOFF PASS moresca_dpd: 27 passed`; `tests/own_checks.sh` passed 11 of 11 in the same run, and
+`signoff run signoff/moresca_dpd.toml --release` on that build ended `SIGNOFF PASS moresca_dpd: 29 passed`, lock
+and record included (`runs/release_1.0.rst`). Nothing
+is open in `signoff/pending` or `tb/pending`. The records of these runs were committed after the release commit.
+
+The picture is the released block as the flow's final report renders it (`runs/full_4.rst`): the transmit
+datapath fills the west column, the four capture SRAMs sit in the north-east corner, two by two with a 2.16 um gap
+in each column, and the Gram SRAM below them on the east edge. The observation bus enters on the west edge and
+leaves on the east edge at the same height.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of the third full pass (`runs/full_3.rst`, variant `base`, flow of commit
-efc4cdd on RTL commit 5f87a0d) and from `tests/own_checks.sh` on the same database. That run ended SIGNOFF OPEN,
-with 27 checks passed and electrical open. Its ECO did not finish, so these are the figures of the routed database
-before any ECO.
+Figures are from `make signoff` at commit b8e5b49 (`runs/full_4.rst`: variant `base_eco`, RTL commit 5f87a0d),
+its whole sign-off run (`runs/signoff.csv`) and `tests/own_checks.sh` in the same run.
 
-| Target | Specification | Measured | Run | Open |
-|---|---|---|---|---|
-| Core clock | 889 ps at SS and FF, both modes, extracted, 5% OCV | before any ECO: setup +5.8 ps at SS in `func` (+572.0 ps in `shift`), hold +4.8 ps at FF in both modes; TT +156.9 and +13.9 ps | `full_3` | |
-| Throughput | 1 sample per cycle | 16,384 samples in 16,384 cycles | bench `workload` | |
-| Latency, pin to pin | at most 14 cycles, equal for every TAPS | 12 at TAPS 1, 2 and 3 | bench, `tests/check_taps.py` | |
-| Update cycles | at most 987.655 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench, `tests/check_taps.py` | |
-| Size | about 50,000 cells | 52,375 cells synthesized, 55,753 placed after scan, tree and repair | `full_3` | |
-| Outline | 121.554 x 157.95 um (at most 19,200 um2), 54% starting utilization | 121.554 x 157.95 um, 19,199.5 um2; 54.9% at synthesis, 58.4% placed | `full_3`, `tests/check_floorplan.py` | |
-| Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 273.4 ps and 44.5 ps, TT 203.0 and 33.3 ps, FF 164.1 and 27.3 ps; `axi_clk` within 7.5 ps; 42.1 ps between `clk` and `axi_clk` registers that exchange data | `tests/check_clock_tree.tcl` on `full_3` | |
-| SLVT share | at most 35% of cells | 3.1% of cells (2.3% of area) | `tests/check_vt_mix.py` on `full_3` | |
-| Power, IR drop | 3% per rail | 64.6 mW on the workload; static drop 1.78% on VDD and 2.21% on VSS, both worst at the Gram SRAM | `full_3` | |
-| Routing, DRC, LVS, slew | no marker, no class of error beyond a stock block's; 320 ps slew | no router marker, no rule beyond a stock block's, LVS clean; 19 pins over the slew limit at SS, worst 357 ps | `full_3` | `signoff/pending` |
-| Scan | eight chains, flush | 7 x 901/902 on `clk`, 93 on `axi_clk`, 8 of 8 chains flush | `tests/check_scan.py` on `full_3` | |
-| Arraying | two abutted instances; Liberty within 10 ps | bus setup +560.1 ps at SS, hold +57.4 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.3 ps | `tests/check_array.py`, `tests/check_views.py` on `full_3` | |
-| Row of eight | one strobe swaps all eight sets on one sample | 8 of 8 on sample s + 8, bus unchanged through an instance in core reset | `tests/check_row.py` (CI) | |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.3%; 29 of 30 and 20 of 20 (one equivalent survivor) | CI, `runs/mutants.rst` | |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 889 ps at SS and FF, both modes, extracted, 5% OCV | setup +6.3 ps at SS in `func` (+569.0 ps in `shift`), hold +3.4 ps at FF in both modes; TT +155.5 and +12.2 ps | `full_4` |
+| Throughput | 1 sample per cycle | 16,384 samples in 16,384 cycles | bench `workload` |
+| Latency, pin to pin | at most 14 cycles, equal for every TAPS | 12 at TAPS 1, 2 and 3 | bench, `tests/check_taps.py` |
+| Update cycles | at most 987.655 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench, `tests/check_taps.py` |
+| Size | about 50,000 cells | 52,375 cells synthesized, 56,194 placed after scan, tree and repair (8,280 um2) | `full_4` |
+| Outline | 121.554 x 157.95 um (at most 19,200 um2), 54% starting utilization | 121.554 x 157.95 um, 19,199.5 um2; 54.9% at synthesis, 60.6% placed | `full_4`, `tests/check_floorplan.py` |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 271.8 ps and 43.8 ps, TT 200.4 and 31.4 ps, FF 162.2 and 26.2 ps; `axi_clk` within 9.0 ps; 37.8 ps between `clk` and `axi_clk` registers that exchange data at SS | `tests/check_clock_tree.tcl` in `full_4` |
+| SLVT share | at most 35% of cells | 3.2% of cells (2.4% of area) | `tests/check_vt_mix.py` in `full_4` |
+| Power, IR drop | 3% per rail | 64.6 mW on the workload at TT; static drop 1.78% on VDD and 2.21% on VSS, both worst at the Gram SRAM | `full_4` |
+| Routing, DRC, LVS, slew | no marker, no class of error beyond a stock block's; 320 ps slew | no router marker, no judged DRC marker (10,999 in 19 rules that stock blocks break too), LVS clean; worst slew 282.5 ps at SS, clock slew 26.3 ps | `full_4` |
+| Scan | eight chains, flush | 7 x 901/902 on `clk`, 93 on `axi_clk`, 8 of 8 chains flush | `tests/check_scan.py` in `full_4` |
+| Arraying | two abutted instances; Liberty within 10 ps | bus setup +554.6 ps at SS, hold +57.2 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.5 ps | `tests/check_array.py`, `tests/check_views.py` in `full_4` |
+| Row of eight | one strobe swaps all eight sets on one sample | 8 of 8 on sample s + 8, bus unchanged through an instance in core reset | `tests/check_row.py` (CI) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.8% and 99.3%; 29 of 30 and 20 of 20 (one equivalent survivor) | `full_4`, CI, `runs/mutants.rst` |
 
 ## State
 
-The RTL is frozen at commit 5f87a0d and no RTL change was needed. The block is not signed off. The third full
-pass (`runs/full_3.rst`) took the frozen RTL to GDS on the frozen outline of 121.554 x 157.95 um, with a gap
-between the stacked capture SRAMs, a power grid with M8 straps under the M9 straps of each supply (no VDD shape
-touches a VSS shape in the database that `make gds` writes), a fanout limit of 32 and clock leaves moved to their
-registers after the tree. Its routed database meets setup and hold at every corner in both modes before any
-ECO, routes with no marker and passes drc, lvs, ir and 24 other checks. Two items stay open:
+Release 1.0 (commit b8e5b49) is signed off. The RTL is frozen at commit 5f87a0d and no RTL change was needed
+after it. The fourth full pass (`runs/full_4.rst`) repaired slew 20% inside the limit from the resize stage on,
+which cleared the 19 slew pins that had kept the third pass open, and met setup and hold at every corner in
+both modes with no ECO change; the ECO stage ran and found nothing to repair. The ECO's routing, which had
+stopped the second and third passes with DRT-1231, now finishes in a session of its own (`runs/eco_2.rst`).
 
-* 19 pins over the 320 ps slew limit at SS (worst 357 ps), in `signoff/pending`. `make eco` repairs them
-  (7 buffers on 4 nets), but its detailed router stops with DRT-1231 on a pin of an untouched flop of
-  `datapath.tree[0].stage7_sum`, as it did on the second pass (`runs/full_2.rst`). `make signoff` therefore
-  stops in `make eco`; the sign-off run of the table was made by hand on the routed database.
-* The ECO's routing itself, which needs a way past the router's stop before the block can be signed off.
+Open or weak, as found:
 
-The whole sign-off is recorded in `runs/signoff.csv`. The hand-off views below were written from the same routed
-database and are therefore those of a block that is not signed off.
+* After the release, the ECO was found to leave scan enable branches unrepaired (it passed the constant
+  `scan_en` by, `runs/eco_2.rst`); commit 8cf6163 fixes that. The released block needed no ECO change, so the
+  release is unaffected; the fixed script's run on the third pass's database is recorded in `runs/eco_2.rst`.
+* Hold at FF is met by 3.4 ps. Flat timing of two abutted instances costs nothing inside an instance
+  (`tests/check_array.py`), so that is the margin a row keeps; a chip whose clock pins differ by more than
+  the 25 ps that the constraints allow would spend it.
+* The SRAMs have typical-only timing and no power views of their own, so their paths, the power and the drop
+  are estimates.
 
 The own checks that the command does not make are in `tests/`: scan arcs and scan flush, supply shorts and
 straps, four-state reset, latency and update cycles at every TAPS, Vt mix, clock insertion and skew at SS, TT and
@@ -63,18 +69,19 @@ instances and the row simulation of eight. Each was seen to fail on a bad input.
 
 ## Hand-off
 
-`make views` writes these into `build/flow/views` from the routed database of a variant (`VARIANT=base` for the
-database of `runs/full_3.rst`, `VARIANT=base_eco` once the ECO routes); `make signoff` runs it on the ECO variant.
+`make signoff` writes these from the routed database of the ECO variant (`base_eco`); `make views VARIANT=...`
+writes the views of any variant into `build/flow/views`. Each was checked in the run of `runs/full_4.rst`.
 
 | View | File | Built by | Checked by |
 |---|---|---|---|
-| Layout | `build/flow/results/asap7/moresca_dpd/base/6_final.gds` | `make gds` | `signoff run` (drc, lvs, routing) in `full_3` |
-| Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `full_3` |
-| Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (within 10 ps of the extracted netlist) in `full_3` |
-| Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `full_3` |
-| Parasitics | `moresca_dpd.spef` | the flow's extraction | `tests/check_array.py`, `signoff run` (parasitics) |
+| Layout | `build/flow/results/asap7/moresca_dpd/base_eco/6_final.gds` | `make signoff` (`make gds`, `make eco`) | `signoff run` (drc, lvs, routing) in `full_4` |
+| Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `full_4` |
+| Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (within 1.5 ps of the extracted netlist, limit 10 ps) in `full_4` |
+| Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `full_4` |
+| Parasitics | `moresca_dpd.spef` | the flow's extraction | `tests/check_array.py`, `signoff run` (parasitics) in `full_4` |
 | Constraints | `moresca_dpd_func.sdc`, `moresca_dpd_shift.sdc` (plain SDC, reference pins written out) | `make views` | written and read back by OpenSTA in `make views` |
-| Reference model | `model/` | | `signoff run` (bench), CI |
+| Reference model | `model/` | | `signoff run` (bench) in `full_4`, CI |
+| Arraying results | `build/array/`, `build/own_checks/` | `tests/own_checks.sh` | `tests/check_array.py`, `tests/check_views.py` in `full_4` |
 | Integration notes | `doc/integration.rst` | | |
 
 ## Layout of the repository
@@ -106,7 +113,7 @@ netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_r
 `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line of passed and failed
 checks; a clean-clone run of commit cde39dc took 17 minutes (1,030 s, 8 passed, on a loaded machine), against 29
 minutes for 7125b05 and 37 before that. `.ci/run` installs what is missing and calls
-it. Routing and the whole sign-off take about three hours and are not part of CI; `make signoff` runs them.
+it. Routing and the whole sign-off are not part of CI; `make signoff` runs them (2 h 29 min from a clean checkout on eight threads, `runs/full_4.rst`).
 
 | Command | Result |
 |---|---|
