@@ -145,7 +145,8 @@ final one (0 touching pairs, M8 and M9 straps of both supplies), Vt mix, clock t
 TT and FF models within 1.5 ps of the extracted netlist), flat row of two instances (bus setup +554.6 ps at SS,
 bus hold +57.2 ps at FF, every path inside: setup +6.3 ps, hold +3.4 ps, hold inside an instance equal flat
 and alone), four-state reset (cycles 16 to 600, no unknown control output) and latency and update cycles at
-TAPS 1, 2 and 3 (12 cycles each; 18,194, 42,918 and 79,442 cycles).
+TAPS 1, 2 and 3 (12 cycles each; 18,194, 42,918 and 79,442 cycles). The arraying and view check reports are excerpted
+in ``runs/full_4_arraying.txt``.
 
 What was not run: no chip-level timing, grid or DRC run; the SRAMs have typical-only views, so every figure
 that touches them (their paths, power and drop) is an estimate, as sign-off's notes say; DRC ran on 42 of the
