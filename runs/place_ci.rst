@@ -51,3 +51,6 @@ six ran beside it. Its stage times: synthesis 4:47, floorplan 1:52 in five steps
 third pass), synthesized 54.9%, gaps 2.160 um, channel 8.000 um, 6,405 scan flops in chains of 902, 902, 902, 902,
 902, 901, 901 and 93. The early sign-off passed lock, placement (taps, 53,926 cells), exceptions (3 of 3),
 constrained (19 of 19) and sdc (21 of 21), with 26,569 timed endpoints.
+
+A clean clone of 65bffb8 (the records of release 1.0 on top of the same CI), run the same way with one ECO on six
+threads beside it, passed 8 of 8 in 891 s (14.9 minutes).
