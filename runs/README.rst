@@ -131,6 +131,15 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's; 11 scan enable pins over the slew limit
      - 8,162 (placed cells)
+   * - `eco_2.rst`_ (ECO of 8cf6163)
+     - 5f87a0d (ECO of 8cf6163 on `full_3.rst`_)
+     - ECO, routed in a session of its own after DRT-1231, GDS, whole sign-off: SIGNOFF PASS
+     - +6.1
+     - 0
+     - +4.7
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,162 (placed cells)
    * - `full_4.rst`_ (release 1.0)
      - 5f87a0d (``make signoff`` at b8e5b49, clean checkout)
      - GDS, ECO (no change), whole sign-off: SIGNOFF PASS, own checks 11 of 11

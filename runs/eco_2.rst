@@ -46,4 +46,32 @@ analysis in the ECO session and ``repair_design`` passes a constant net by, as a
 (0 router markers), drc (0 judged markers), lvs, slack (setup +6.0 ps at SS in ``func``, +571.6 ps in ``shift``,
 hold +3.5 ps at FF, TT +157.0 / +14.3 ps), ir (2.21%), power (64.6 mW), 55,760 placed cells, 8,161.9 um2.
 
+The ECO of 8cf6163 on the same database
+=======================================
+
+``make eco NUM_CORES=6`` again on the routed database of `full_3.rst`_, with ``scan_en``'s case analysis lifted
+for the slew repair. Its report::
+
+    before  setup WNS     5.83 ps  TNS       0.00 ps  hold WNS     4.79 ps  slew violations 19
+    ECO: 0 clock leaf buffers moved to their sinks
+    ECO: 0 cells swapped to another threshold voltage in place, 15 cells new, moved or resized
+    ECO: 369 nets of these and their neighbours rerouted
+    placed  setup WNS     5.83 ps  TNS       0.00 ps  hold WNS     4.79 ps  slew violations 6
+    ECO route: no access to a pin of datapath.tree\[0\].stage7_sum\[0\]$_DFF_P_ in the first session; its 4 routed nets unrouted
+    ECO route: routed in a session of its own
+
+``repair_design`` now buffered the scan enable branches as well (15 cells against 7). The first session's router
+went from 1,627 to 129 violations and stopped with DRT-1231 on the same pin; the second session routed from
+1,632, 136 and 108 to 0 violations in 32 minutes on six threads. Sign-off of that variant, ``signoff run
+signoff/moresca_dpd.toml -D variant=base_eco -j 8 --out build/signoff_eco3`` in the main working copy::
+
+    SIGNOFF PASS moresca_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with 0 pins over the slew limit (worst 307.8 ps at SS), setup +6.1 ps at SS in ``func`` (+571.5 ps in
+``shift``), hold +4.7 ps at FF, TT +156.3 / +13.8 ps, 0 router markers, 0 judged DRC markers, LVS clean, IR drop
+2.21%, 64.6 mW, 55,762 placed cells and 8,162.5 um2. The own checks were not run on this variant. So the ECO
+stage now closes the slew class that the third pass left and routes past the router's stop; the released block
+(`full_4.rst`_) needed neither.
+
 .. _full_3.rst: full_3.rst
+.. _full_4.rst: full_4.rst

@@ -55,7 +55,8 @@ Open or weak, as found:
 
 * After the release, the ECO was found to leave scan enable branches unrepaired (it passed the constant
   `scan_en` by, `runs/eco_2.rst`); commit 8cf6163 fixes that. The released block needed no ECO change, so the
-  release is unaffected; the fixed script's run on the third pass's database is recorded in `runs/eco_2.rst`.
+  release is unaffected. The fixed ECO on the third pass's database buffered those branches, routed in its
+  second session and gave SIGNOFF PASS (29 passed) there too (`runs/eco_2.rst`; own checks not run on it).
 * Hold at FF is met by 3.4 ps. Flat timing of two abutted instances costs nothing inside an instance
   (`tests/check_array.py`), so that is the margin a row keeps; a chip whose clock pins differ by more than
   the 25 ps that the constraints allow would spend it.
