@@ -13,8 +13,8 @@ abutted instances share.
 at that commit rebuilt it from the RTL to GDS, with the ECO, and its whole sign-off run ended
 `SIGNOFF PASS moresca_dpd: 27 passed`; `tests/own_checks.sh` passed 11 of 11 in the same run, and
 `signoff run signoff/moresca_dpd.toml --release` on that build ended `SIGNOFF PASS moresca_dpd: 29 passed`, lock
-and record included (`runs/release_1.0.rst`). Nothing
-is open in `signoff/pending` or `tb/pending`. The records of these runs were committed after the release commit.
+and record included (`runs/release_1.0.rst`). `signoff/pending`
+is empty and there is no `tb/pending`. The records of these runs were committed after the release commit.
 
 The picture is the released block as the flow's final report renders it (`runs/full_4.rst`): the transmit
 datapath fills the west column, the four capture SRAMs sit in the north-east corner, two by two with a 2.16 um gap
@@ -57,9 +57,9 @@ Open or weak, as found:
   `scan_en` by, `runs/eco_2.rst`); commit 8cf6163 fixes that. The released block needed no ECO change, so the
   release is unaffected. The fixed ECO on the third pass's database buffered those branches, routed in its
   second session and gave SIGNOFF PASS (29 passed) there too (`runs/eco_2.rst`; own checks not run on it).
-* Hold at FF is met by 3.4 ps. Flat timing of two abutted instances costs nothing inside an instance
-  (`tests/check_array.py`), so that is the margin a row keeps; a chip whose clock pins differ by more than
-  the 25 ps that the constraints allow would spend it.
+* Hold at FF is met by 3.4 ps, on the Gram SRAM's write data. Flat timing of two abutted instances costs
+  nothing inside an instance (`tests/check_array.py`), so a row keeps that margin; it is small, and it rests on
+  the SRAM's typical-only model.
 * The SRAMs have typical-only timing and no power views of their own, so their paths, the power and the drop
   are estimates.
 
