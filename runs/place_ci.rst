@@ -54,3 +54,4 @@ constrained (19 of 19) and sdc (21 of 21), with 26,569 timed endpoints.
 
 A clean clone of 65bffb8 (the records of release 1.0 on top of the same CI), run the same way with one ECO on six
 threads beside it, passed 8 of 8 in 891 s (14.9 minutes).
+A clean clone of ba0ec5c, on an otherwise idle machine, passed 8 of 8 in 848 s (14.1 minutes).

@@ -112,8 +112,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an unconnected 
 `signoff run --early` on the placed database, the floorplan check and the scan arcs and flush on the placed
 netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI places as its own variant
 `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line of passed and failed
-checks; a clean-clone run of commit 65bffb8 took 15 minutes (891 s, 8 passed, with one ECO run beside it), and
-one of cde39dc 17 minutes (1,030 s, on a more loaded machine), against 29 minutes for 7125b05 and 37 before that. `.ci/run` installs what is missing and calls
+checks; a clean-clone run of commit ba0ec5c took 14 minutes (848 s, 8 passed, on an idle machine), one of
+65bffb8 15 minutes (891 s, with an ECO beside it) and one of cde39dc 17 minutes (1,030 s, on a loaded machine), against 29 minutes for 7125b05 and 37 before that. `.ci/run` installs what is missing and calls
 it. Routing and the whole sign-off are not part of CI; `make signoff` runs them (2 h 29 min from a clean checkout on eight threads, `runs/full_4.rst`).
 
 | Command | Result |
