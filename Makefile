@@ -92,16 +92,59 @@ scan-check:
 	$(PYTHON) tests/check_scan_arcs.py $(BUILD)/scan_check.v
 	$(PYTHON) tests/check_scan.py $(BUILD)/scan_check.v
 
-# Sign-off and own checks on the routed block after its ECO
-.PHONY: signoff own-checks
-signoff: gds
+# Sign-off and own checks of both releases
+# Release 1.0 is the routed block after its timing ECO, and release 1.1 the clipping-monitor ECO on that database.
+# Every verdict and own check runs whatever came before, each leaves its status in build/signoff_logs, and the
+# target fails unless each verdict is SIGNOFF PASS and each own check passed. Release 1.0's checks run beside
+# release 1.1's build and the mutant check, with threads shared out among the three.
+SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_JOBS = 4
+define signoff_verdict
+mkdir -p $(SIGNOFF_LOGS); signoff run signoff/$(1).toml -D variant=$(2) -j $(SIGNOFF_JOBS) --record \
+	> $(SIGNOFF_LOGS)/$(1).log 2>&1; tail -n 30 $(SIGNOFF_LOGS)/$(1).log; \
+	tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS'; echo $$? > $(SIGNOFF_LOGS)/$(1).status
+endef
+SIGNOFF_STEPS = views_1.0 moresca_dpd own_checks_1.0 build_1.1 clip_mutants moresca_dpd_clip own_checks_1.1
+
+.PHONY: signoff signoff-1.0 build-1.1 clip-mutants signoff-1.1 own-checks own-checks-clip
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -j2 gds clip-synth
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views VARIANT=$(ECO_VARIANT)
-	-signoff run signoff/moresca_dpd.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) --record
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory -j3 signoff-1.0 build-1.1 clip-mutants
+	$(MAKE) --no-print-directory signoff-1.1
+	failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
+		echo "make signoff: $$step $$status"; \
+		[ "$$status" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-1.0:
+	$(MAKE) --no-print-directory views VARIANT=$(ECO_VARIANT); echo $$? > $(SIGNOFF_LOGS)/views_1.0.status
+	$(call signoff_verdict,moresca_dpd,$(ECO_VARIANT))
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(SIGNOFF_LOGS)/own_checks_1.0.status
+
+build-1.1:
+	$(MAKE) --no-print-directory clip-route && \
+		$(MAKE) --no-print-directory views VARIANT=$(CLIP_ECO_VARIANT) VIEWS_DIR=$(CLIP_VIEWS); \
+		echo $$? > $(SIGNOFF_LOGS)/build_1.1.status
+
+clip-mutants:
+	$(PYTHON) tests/check_clip_mutants.py --jobs 2 > $(SIGNOFF_LOGS)/clip_mutants.log 2>&1; \
+		echo $$? > $(SIGNOFF_LOGS)/clip_mutants.status; tail -n 5 $(SIGNOFF_LOGS)/clip_mutants.log
+
+signoff-1.1:
+	$(call signoff_verdict,moresca_dpd_clip,$(CLIP_ECO_VARIANT))
+	$(MAKE) --no-print-directory own-checks-clip; echo $$? > $(SIGNOFF_LOGS)/own_checks_1.1.status
 
 own-checks:
 	bash tests/own_checks.sh $(ECO_VARIANT)
+
+own-checks-clip:
+	bash tests/own_checks.sh $(CLIP_ECO_VARIANT) $(CLIP_VIEWS) $(CLIP_SRC)/rtl
 
 # Checks of every landing
 .PHONY: ci picture picture-routed
@@ -117,3 +160,65 @@ picture-routed:
 	cp $(BUILD)/reports/asap7/moresca_dpd/$(VARIANT)/final_routing.webp.png runs/layout_routed.png
 
 -include flow/views.mk
+
+# Release 1.1: the clipping monitor (revision 0x02) as a functional ECO on release 1.0's routed database
+# The frozen RTL, bench and model stay as they are. Patches in eco/clip/ apply to copies under build/clip/src, in
+# name order, and the ECO configuration signoff/moresca_dpd_clip.toml reads those copies.
+CLIP_SRC = build/clip/src
+CLIP_PATCHES = $(sort $(wildcard eco/clip/*.patch))
+.PHONY: clip-sources
+clip-sources:
+	rm -rf $(CLIP_SRC)
+	mkdir -p $(CLIP_SRC)/tests
+	cp -r rtl tb model $(CLIP_SRC)/
+	cp -r tests/cases tests/make_cases.py $(CLIP_SRC)/tests/
+	for patch in $(CLIP_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(CLIP_SRC) < $$patch || exit 1; done
+
+# Patched synthesis
+# It is kept while the patched RTL and the synthesis settings are unchanged in content.
+CLIP_RESULTS = $(BUILD)/results/asap7/moresca_dpd/clip
+CLIP_LOGS = $(BUILD)/logs/asap7/moresca_dpd/clip
+.PHONY: clip-synth
+clip-synth: clip-sources
+	key="$$(cat $(CLIP_SRC)/rtl/*.sv flow/config.mk flow/moresca_dpd.sdc | sha256sum) TAPS=$(TAPS)"; \
+	if [ -f $(CLIP_RESULTS)/1_synth.odb ] && [ "$$(cat $(CLIP_RESULTS)/synth_key.txt 2>/dev/null)" = "$$key" ]; then \
+		echo "clip-synth: the patched synthesis is current"; \
+	else \
+		rm -rf $(CLIP_RESULTS) $(CLIP_LOGS) $(BUILD)/reports/asap7/moresca_dpd/clip && \
+		$(ORFS) FLOW_VARIANT=clip VERILOG_FILES="$$(ls $(CURDIR)/$(CLIP_SRC)/rtl/*.sv | tr '\n' ' ')" synth && \
+		echo "$$key" > $(CLIP_RESULTS)/synth_key.txt; \
+	fi
+
+# Functional ECO on release 1.0's routed database (the variant NAME_eco)
+# flow/clip_patch.py writes the netlist edit, flow/clip_eco.tcl places and routes it, and the flow's last steps
+# fill, report and stream the variant clip. make eco then repairs its timing with extracted parasitics, as for
+# release 1.0, which gives the variant clip_eco that is signed off.
+CLIP_START = $(ECO_RESULTS)
+CLIP_ECO_VARIANT = clip_eco
+CLIP_VIEWS = $(BUILD)/views_clip
+.PHONY: clip-eco clip-route
+clip-eco: clip-synth
+	$(MAKE) --no-print-directory clip-route
+
+# make signoff synthesizes first and calls this alone, since the mutant check rewrites the patched sources meanwhile
+clip-route:
+	test -f $(CLIP_RESULTS)/1_synth.odb
+	test -f $(CLIP_START)/5_2_route.odb && test -f $(CLIP_START)/6_final.v && test -f $(RESULTS)/scan_chains.txt
+	rm -rf $(CLIP_RESULTS)/5_* $(CLIP_RESULTS)/6_* $(CLIP_RESULTS)/eco_* $(CLIP_RESULTS)/clip_* \
+		$(CLIP_RESULTS)/scan_chains.txt $(BUILD)/reports/asap7/moresca_dpd/clip
+	mkdir -p $(CLIP_LOGS)
+	rm -f $(CLIP_LOGS)/[56]_* $(CLIP_LOGS)/clip_eco.log $(CLIP_LOGS)/eco_route.log
+	cp $(CLIP_START)/5_1_grt.sdc $(CLIP_RESULTS)/
+	$(PYTHON) flow/clip_patch.py $(CLIP_RESULTS)/1_2_yosys.v $(CLIP_START)/6_final.v $(CLIP_RESULTS)/clip_edit.tcl
+	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		ECO_INPUT=$(CLIP_START)/5_2_route.odb ECO_EDIT=$(CLIP_RESULTS)/clip_edit.tcl \
+		ECO_CHAINS=$(RESULTS)/scan_chains.txt ECO_CHAINS_OUT=$(CLIP_RESULTS)/scan_chains.txt \
+		ECO_OUTPUT=$(CLIP_RESULTS)/5_2_route.odb ECO_PLACED=$(CLIP_RESULTS)/eco_placed.odb \
+		ECO_REPORT=$(CLIP_RESULTS)/eco_report.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/clip_eco.tcl > $(CLIP_LOGS)/clip_eco.log 2>&1 || \
+	{ grep -q 'DRT-1231' $(CLIP_LOGS)/clip_eco.log && \
+	  ECO_PLACED=$(CLIP_RESULTS)/eco_placed.odb ECO_LOG=$(CLIP_LOGS)/clip_eco.log \
+		ECO_OUTPUT=$(CLIP_RESULTS)/5_2_route.odb ECO_REPORT=$(CLIP_RESULTS)/eco_report.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl > $(CLIP_LOGS)/eco_route.log 2>&1; }
+	$(ORFS) FLOW_VARIANT=clip do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(MAKE) --no-print-directory eco VARIANT=clip

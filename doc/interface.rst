@@ -268,10 +268,13 @@ Interrupt
 
 ``irq`` is a level, registered on ``axi_clk``. The core computes
 (``update_done`` and ``IRQ_ENABLE[0]``) or (``update_error`` and
-``IRQ_ENABLE[1]``) into a register, and ``irq`` samples that register. ``irq``
-therefore follows a change of the flags or of ``IRQ_ENABLE`` two to three ``clk``
-cycles later. It is low while the AXI domain is in reset and, after an AXI reset,
-follows the core flags again.
+``IRQ_ENABLE[1]``) or (``clipped`` and ``IRQ_ENABLE[2]``) into a register at
+every ``clk`` edge, and ``irq`` samples that register at every ``axi_clk`` edge.
+A change of the flags or of ``IRQ_ENABLE`` at ``clk`` edge e reaches the register
+at edge e + 1 and ``irq`` at the first ``axi_clk`` edge after that, that is at
+``clk`` edge e + 2 or e + 3. The third term exists from revision 0x02 on. A core
+reset clears the register along with the flags. ``irq`` is low while the AXI
+domain is in reset and, after an AXI reset, follows the core flags again.
 
 
 AXI4-Lite slave
@@ -317,11 +320,45 @@ response, the bridge drops ``req`` and presents BVALID or RVALID, and the core
 drops ``ack`` when it sees ``req`` low. The bridge is idle again only when ``ack``
 is low and the response has been taken.
 
+The point at which a register access acts is fixed, although its response time
+is not. Let t be the ``axi_clk`` edge at which the address transfer completes
+(ARVALID and ARREADY high, or AWVALID, WVALID, AWREADY and WREADY high), and
+count ``clk`` edges from the one that coincides with t. A register read with
+neither reset active returns the registers as they stand between ``clk`` edges
+t + 2 and t + 3, and a register write changes them at ``clk`` edge t + 3. For
+example, a W1C write whose transfer completes at t clears a flag at edge t + 3
+unless the block sets it at that same edge. Window accesses read and write the
+SRAMs later, as described under `Memory window`_.
+
 
 Registers
 =========
 
 All registers are in the core domain and reset with the core.
+
+Revisions
+---------
+
+The revision field of ``ID`` tells software which register set it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Revision
+     - Release
+     - Changes
+   * - 0x01
+     - 1.0
+     - first release. ``STATUS[9]`` and ``IRQ_ENABLE[2]`` read 0 and ignore writes.
+   * - 0x02
+     - 1.1
+     - clipping monitor: ``STATUS[9]`` (``clipped``) and ``IRQ_ENABLE[2]``. Transmit
+       latency, throughput, update cycles and every other behaviour are those of
+       revision 0x01.
+
+Release 1.1 is release 1.0 with a functional ECO on its routed database, so both
+revisions have the same floorplan, pins and views apart from timing.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -411,8 +448,8 @@ ID (0x000)
    * - [15:8]
      - ``revision``
      - RO
-     - 0x01
-     -
+     - 0x02
+     - see `Revisions`_
    * - [7:4]
      - ``taps``
      - RO
@@ -424,7 +461,8 @@ ID (0x000)
      - K
      -
 
-The whole word reads 0x4D440115, 0x4D440129 or 0x4D44013D at TAPS = 1, 2 or 3.
+The whole word reads 0x4D440215, 0x4D440229 or 0x4D44023D at TAPS = 1, 2 or 3
+(revision 0x02). Revision 0x01 read 0x4D440115, 0x4D440129 or 0x4D44013D.
 
 CTRL (0x004)
 ------------
@@ -521,6 +559,11 @@ STATUS (0x008)
      - W1C
      - 0
      - a capture completed with an invalid sample
+   * - [9]
+     - ``clipped``
+     - W1C
+     - 0
+     - a valid DAC sample was saturated (revision 0x02)
 
 W1C flags are cleared only by writing 1 or by a core reset. When the block sets a
 flag in the same cycle as a write clears it, the flag stays set. A CAPTURE command
@@ -528,6 +571,16 @@ clears ``capture_valid``. The result flags of a capture (``capture_valid`` or
 ``capture_error``) and of an update (``update_done`` or ``update_error``) are set
 no later than the cycle in which the busy bit falls. A read that shows a busy bit
 low after a run therefore also shows its result.
+
+``clipped`` is set by a clipped DAC sample. A sample is clipped when
+``dac_valid`` is high with it and its rounded I or Q value lay outside -2048 to
+2047, so that stage 10 saturated it. A sample with ``dac_valid`` low never sets
+the flag, whatever its value. A clipped sample on the ``dac_*`` pins in clk cycle
+m sets the flag at the clk edge that ends cycle m, so ``clipped`` reads 1 from
+cycle m + 1 on, exactly one cycle after the sample. A core reset clears the flag,
+also at an edge where a clipped sample would set it. Sustained clipping means that
+the drive level or the coefficient set is wrong, and firmware is expected to back
+off.
 
 IRQ_ENABLE (0x00C)
 ------------------
@@ -551,6 +604,11 @@ IRQ_ENABLE (0x00C)
      - RW
      - 0
      - ``irq`` on ``update_error``
+   * - [2]
+     - ``clipped``
+     - RW
+     - 0
+     - ``irq`` on ``clipped`` (revision 0x02)
 
 CHAIN (0x010)
 -------------

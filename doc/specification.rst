@@ -258,6 +258,15 @@ by the DAC at edge e + 12. In cycle terms, a sample on ``tx_*`` in cycle n is on
 latency is 12 cycles for all TAPS values, 2 inside the limit of 14, and the
 spare cycles may be used only on the evidence of a placed-timing report.
 
+From revision 0x02 on, stage 10 also records whether it saturated. Each
+component keeps a flag beside its result that is 1 when the rounded value lay
+outside -2048 to 2047, and stage 11 registers the OR of the two flags, qualified
+by the sample's valid bit, beside ``dac_*``. That register sets
+``STATUS.clipped`` at the next edge, so the flag reads 1 one cycle after the
+clipped sample is on the pins (``doc/interface.rst``, STATUS). The flags sit
+beside the transmit path and not in it, so latency and throughput are those of
+revision 0x01.
+
 A stage holds roughly 650 ps of logic at the SS corner, and an 8 by 8 multiplier
 fills about one stage. The products of all terms are therefore reduced together
 over the three stages 5 to 7, with at most five adder levels in a stage, and

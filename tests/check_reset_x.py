@@ -18,6 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--from-start", action="store_true",
                         help="check from cycle 0, before reset has acted (shows that the check fails)")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder (a patched copy for an ECO)")
     arguments = parser.parse_args()
 
     for tool in ("iverilog", "vvp"):
@@ -28,7 +29,7 @@ def main():
     shutil.rmtree(BUILD, ignore_errors=True)
     BUILD.mkdir(parents=True)
     (BUILD / "icg.sv").write_text(ICG_MODEL)
-    sources = sorted((ROOT / "rtl").glob("*.sv")) + sorted((ROOT / "tb" / "models").glob("*.sv"))
+    sources = sorted(arguments.rtl.glob("*.sv")) + sorted((ROOT / "tb" / "models").glob("*.sv"))
     sources.append(BUILD / "icg.sv")
     compile_command = ["iverilog", "-g2012", "-s", "xcheck_tb", "-o", str(BUILD / "xcheck.vvp"),
                        *map(str, sources), str(ROOT / "tb" / "xcheck_tb.sv")]

@@ -30,6 +30,15 @@ source tests/tally.sh
 ) &
 function_job=$!
 
+# Release 1.1's patched RTL and bench
+(
+    make clip-sources > build/ci/clip_sources.log 2>&1 &&
+        signoff run signoff/moresca_dpd_clip.toml --only design,bench -j 2 --out build/ci/clip_function \
+        > build/ci/clip_function.log 2>&1
+    echo $? > build/ci/clip_function.status
+) &
+clip_job=$!
+
 (
     python3 tests/check_taps.py > build/ci/check_taps.log 2>&1
     echo $? > build/ci/check_taps.status
@@ -70,6 +79,11 @@ for name in check_taps check_reset_x check_row; do
     tail -n 8 "build/ci/$name.log"
     record "$name" "$(cat build/ci/$name.status 2>/dev/null || echo 1)"
 done
+
+wait "$clip_job"
+tail -n 5 build/ci/clip_sources.log
+tail -n 12 build/ci/clip_function.log
+record clip_function "$(cat build/ci/clip_function.status 2>/dev/null || echo 1)"
 
 wait "$function_job"
 tail -n 30 build/ci/function.log

@@ -2,7 +2,10 @@
 # Own checks on the routed block, beside the sign-off command
 set -u
 cd "$(dirname "$0")/.."
+# Arguments: variant, views folder, RTL folder (a patched copy for an ECO variant)
 variant=${1:-base}
+views=${2:-build/flow/views}
+rtl=${3:-rtl}
 results=build/flow/results/asap7/moresca_dpd/$variant
 logs=build/own_checks/$variant
 mkdir -p "$logs"
@@ -37,10 +40,10 @@ routed=build/flow/results/asap7/moresca_dpd/${variant%_eco}/6_final.odb
 run supply_shorts_routed openroad -python -exit -no_splash tests/check_supply_shorts.py "$routed"
 run vt_mix openroad -python -exit -no_splash tests/check_vt_mix.py "$results/6_final.odb"
 run clock_tree tclsh tests/check_clock_tree.tcl -db "$results/6_final.odb" -spef "$results/6_final.spef"
-run views make --no-print-directory check-views VARIANT="$variant"
+run views make --no-print-directory check-views VARIANT="$variant" VIEWS_DIR="$views"
 run array python3 tests/check_array.py --results "$results"
-run reset_x python3 tests/check_reset_x.py
-run taps python3 tests/check_taps.py
+run reset_x python3 tests/check_reset_x.py --rtl "$rtl"
+run taps python3 tests/check_taps.py --rtl "$rtl"
 
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"

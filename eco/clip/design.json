@@ -1,0 +1,90 @@
+{
+  "top": "moresca_dpd",
+  "files": [
+    "build/clip/src/rtl/reset_sync.sv",
+    "build/clip/src/rtl/clock_gate.sv",
+    "build/clip/src/rtl/sram_sp_256x64.sv",
+    "build/clip/src/rtl/sram_2p_128x64.sv",
+    "build/clip/src/rtl/dpd_obs_port.sv",
+    "build/clip/src/rtl/dpd_datapath.sv",
+    "build/clip/src/rtl/dpd_coef_bank.sv",
+    "build/clip/src/rtl/dpd_capture.sv",
+    "build/clip/src/rtl/dpd_gram.sv",
+    "build/clip/src/rtl/dpd_fp32_fma.sv",
+    "build/clip/src/rtl/dpd_fp32_recip.sv",
+    "build/clip/src/rtl/dpd_solver.sv",
+    "build/clip/src/rtl/dpd_regs.sv",
+    "build/clip/src/rtl/dpd_axi_bridge.sv",
+    "build/clip/src/rtl/moresca_dpd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "moresca_dpd_tb",
+    "files": [
+      "build/clip/src/tb/moresca_dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=contention",
+      "+test=refusals",
+      "+test=capture",
+      "+test=singular",
+      "+test=saturation",
+      "+test=sync_swap",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=clipped"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/clip/src/model/dpd.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/moresca_dpd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "update_cycles_per_coefficient_squared",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
