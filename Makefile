@@ -222,3 +222,9 @@ clip-route:
 		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl > $(CLIP_LOGS)/eco_route.log 2>&1; }
 	$(ORFS) FLOW_VARIANT=clip do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) --no-print-directory eco VARIANT=clip
+
+# Layout picture of release 1.1 with the ECO's new and changed cells marked
+.PHONY: picture-clip
+picture-clip:
+	$(PYTHON) flow/eco_picture.py $(CLIP_START)/6_final.def \
+		$(BUILD)/results/asap7/moresca_dpd/$(CLIP_ECO_VARIANT)/6_final.def runs/layout_clip.png

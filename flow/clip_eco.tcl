@@ -4,18 +4,8 @@
 # again. Timing repair on the result is make eco's, with extracted parasitics.
 # Inputs from the environment: ECO_INPUT (5_2_route.odb of the routed 1.0 block), ECO_EDIT (the edit in Tcl),
 # ECO_CHAINS (scan_chains.txt of the block), ECO_OUTPUT, ECO_PLACED, ECO_REPORT, ECO_CHAINS_OUT.
-source [file join $::env(FLOW_DIR) views corners.tcl]
-define_corners slow fast
-foreach {corner tag} {slow ss fast ff} {
-    suppress_msg 1212
-    foreach file [corner_liberty_files $tag] {
-        read_liberty -corner $corner $file
-    }
-}
+# The edit, placement and routing need no timing, so no Liberty or constraints are read.
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-source [file join $::env(FLOW_DIR) moresca_dpd.sdc]
-source [file join $::env(FLOW_DIR) set_rc.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -2,7 +2,7 @@
 release_1.0: commit b8e5b49
 ==============================
 
-Release 1.0 of ``moresca_dpd`` is commit b8e5b49 (tag ``v1.0``). Two runs were made on it, in this order.
+Release 1.0 of ``moresca_dpd`` is commit b8e5b49; the repository carries no tag for it. Two runs were made on it, in this order.
 
 1. ``make signoff NUM_CORES=8`` from a clean checkout (empty build folder), recorded in `full_4.rst`_. It
    rebuilt the block from the RTL to GDS, ran the ECO (nothing to repair), wrote the views, ran the whole

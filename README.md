@@ -9,7 +9,7 @@ abutted instances share.
 
 <img src="runs/layout_routed.png" width="300" alt="moresca_dpd, routed, release 1.0">
 
-**Release 1.0 is commit b8e5b49 (tag `v1.0`), and the block is signed off.** `make signoff` from a clean checkout
+**Release 1.0 is commit b8e5b49, and the block is signed off.** `make signoff` from a clean checkout
 at that commit rebuilt it from the RTL to GDS, with the ECO, and its whole sign-off run ended
 `SIGNOFF PASS moresca_dpd: 27 passed`; `tests/own_checks.sh` passed 11 of 11 in the same run, and
 `signoff run signoff/moresca_dpd.toml --release` on that build ended `SIGNOFF PASS moresca_dpd: 29 passed`, lock
