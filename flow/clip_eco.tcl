@@ -239,21 +239,28 @@ foreach inst $new_cells {
 }
 
 # Scan stitching and clocks
-# A new flop takes the clock leaf and scan enable net of the nearest flop on the ungated clock. It joins the chain
-# of the nearest flop among the shortest chains of its domain, so that the chains stay within one flop of each
-# other.
-set ungated {}
+# A new flop joins the chain of the nearest flop on the ungated clock among the shortest chains of its domain, so
+# that the chains stay within one flop of each other. Where that flop is within 10 um, the new one takes its clock
+# leaf and scan enable net: the new link then sees no skew, and the link to the next flop has the skew of the one
+# it replaces, which met hold. A first trial took the leaf of the nearest flop on any chain and left the link to
+# the next flop 36 ps later on another leaf, 11.6 ps short of hold at FF. A chain flop farther away would bring a
+# long clock wire, so the leaf then comes from the nearest flop on the ungated clock, and the long scan wire
+# delays the links.
+set ungated [dict create]
 foreach chain $chains {
     foreach name $chain {
         set other [$block findInst $name]
-        if {[eco_clock_root [[$other findITerm CLK] getNet]] eq "clk"} { lappend ungated $other }
+        if {[eco_clock_root [[$other findITerm CLK] getNet]] eq "clk"} { dict set ungated $name 1 }
     }
 }
-proc eco_nearest {inst candidates} {
+
+proc eco_nearest {inst names} {
+    global block
     lassign [$inst getLocation] x y
     set best NULL
     set best_distance 1e18
-    foreach other $candidates {
+    foreach name $names {
+        set other [$block findInst $name]
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$distance < $best_distance} {
@@ -263,20 +270,10 @@ proc eco_nearest {inst candidates} {
     }
     return $best
 }
-foreach inst $new_registers {
-    set nearest [eco_nearest $inst $ungated]
-    foreach pin {CLK SE} {
-        set net [[$nearest findITerm $pin] getNet]
-        [$inst findITerm $pin] connect $net
-        eco_touch $net
-    }
-    eco_note [format "ECO: %s takes clock leaf %s of %s" [$inst getName] [[[$inst findITerm CLK] getNet] getName] \
-        [$nearest getName]]
-}
 
 # Nearest position after a flop of one of the shortest chains: {distance chain position}
 proc eco_chain_place {inst} {
-    global block chains chain_clocks
+    global block chains chain_clocks ungated
     lassign [$inst getLocation] x y
     set shortest 1e9
     for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -290,6 +287,7 @@ proc eco_chain_place {inst} {
         if {[lindex $chain_clocks $index] ne "clk" || [llength $chain] != $shortest} continue
         # The last flop of a chain feeds scan_out, so a new flop goes after any other one
         for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+            if {![dict exists $ungated [lindex $chain $position]]} continue
             lassign [[$block findInst [lindex $chain $position]] getLocation] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {![llength $best] || $distance < [lindex $best 0]} {
@@ -298,6 +296,25 @@ proc eco_chain_place {inst} {
         }
     }
     return $best
+}
+
+# The pin on the previous flop's output net where the scan path to the next flop begins
+# Hold repair may have put buffers on the path. The new flop goes in ahead of them, so that the path to the next
+# flop keeps them.
+proc eco_scan_entry {previous next} {
+    set link [[$previous findITerm QN] getNet]
+    set pin [$next findITerm SI]
+    for {set step 0} {$step < 32} {incr step} {
+        set net [$pin getNet]
+        if {$net eq $link} { return $pin }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+        set pin [[$driver getInst] findITerm A]
+    }
+    utl::error FLW 947 "ECO: no buffered scan path from [$previous getName] to [$next getName]"
 }
 
 # The flop nearest to its chain goes first
@@ -318,16 +335,25 @@ while {[llength $waiting]} {
     set previous [$block findInst [lindex $chain $position]]
     set next [$block findInst [lindex $chain [expr {$position + 1}]]]
     set link [[$previous findITerm QN] getNet]
-    if {[[$next findITerm SI] getNet] ne $link} {
-        utl::error FLW 947 "ECO: [$next getName] does not follow [$previous getName] in chain $index"
+    set entry [eco_scan_entry $previous $next]
+    set clock_source $previous
+    if {$distance > [ord::microns_to_dbu 10.0]} {
+        set clock_source [eco_nearest $inst [dict keys $ungated]]
+    }
+    foreach pin {CLK SE} {
+        set net [[$clock_source findITerm $pin] getNet]
+        [$inst findITerm $pin] connect $net
+        eco_touch $net
     }
     [$inst findITerm SI] connect $link
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+    eco_touch [$entry getNet]
+    $entry disconnect
+    $entry connect [[$inst findITerm QN] getNet]
     eco_touch $link
     lset chains $index [linsert $chain [expr {$position + 1}] [$inst getName]]
-    eco_note [format "ECO: %s on chain %d after %s (%.1f um away)" [$inst getName] $index [$previous getName] \
-        [ord::dbu_to_microns $distance]]
+    eco_note [format "ECO: %s on chain %d after %s (%.1f um away), clock leaf %s of %s" [$inst getName] $index \
+        [$previous getName] [ord::dbu_to_microns $distance] [[[$inst findITerm CLK] getNet] getName] \
+        [$clock_source getName]]
 }
 set chain_file [open $::env(ECO_CHAINS_OUT) w]
 for {set index 0} {$index < [llength $chains]} {incr index} {
