@@ -14,8 +14,6 @@ gds = "build/flow/results/asap7/moresca_dpd/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/moresca_dpd/base_eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "FILLER_*: the ECO starts before fill, and the flow's fill step places the fill cells again around the new cells"
 
 [[goal]]
 figure = "cells_added"
