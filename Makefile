@@ -144,7 +144,7 @@ own-checks:
 	bash tests/own_checks.sh $(ECO_VARIANT)
 
 own-checks-clip:
-	bash tests/own_checks.sh $(CLIP_ECO_VARIANT) $(CLIP_VIEWS) $(CLIP_SRC)/rtl
+	bash tests/own_checks.sh $(CLIP_ECO_VARIANT) $(CLIP_VIEWS) $(CLIP_SRC)
 
 # Checks of every landing
 .PHONY: ci picture picture-routed

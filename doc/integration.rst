@@ -478,6 +478,16 @@ routed block into the flow's ``views`` folder.
 The kit holds no layout for the two SRAM macros, so the GDS carries them as empty
 cells, and their LEF describes them.
 
+Release 1.1 (register revision 0x02, with the clipping monitor) is release 1.0's
+routed block after a functional ECO. ``make signoff`` writes its views under the
+same names into the flow's ``views_clip`` folder, and its layout is the
+``6_final.gds`` of the variant ``clip_eco``. Its outline, ports, pin shapes and
+pin order are those of release 1.0, which the ECO's sign-off configuration holds
+in its frozen table, so a chip floorplan made for release 1.0 takes it unchanged.
+The Liberty models, the netlist and the SPEF differ from release 1.0's, and the
+chip must time with the views of the release it places. Firmware tells the two
+apart by the revision field of ``ID``.
+
 The Liberty models carry port arcs only and are written from the ``func``
 constraints. Shift timing of the scan ports is therefore taken from the netlist
 and the SPEF with ``moresca_dpd_shift.sdc``.

@@ -18,7 +18,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--from-start", action="store_true",
                         help="check from cycle 0, before reset has acted (shows that the check fails)")
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder (a patched copy for an ECO)")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder with rtl/ and tb/ (a patched copy for an ECO)")
     arguments = parser.parse_args()
 
     for tool in ("iverilog", "vvp"):
@@ -29,10 +30,11 @@ def main():
     shutil.rmtree(BUILD, ignore_errors=True)
     BUILD.mkdir(parents=True)
     (BUILD / "icg.sv").write_text(ICG_MODEL)
-    sources = sorted(arguments.rtl.glob("*.sv")) + sorted((ROOT / "tb" / "models").glob("*.sv"))
+    root = arguments.sources
+    sources = sorted((root / "rtl").glob("*.sv")) + sorted((root / "tb" / "models").glob("*.sv"))
     sources.append(BUILD / "icg.sv")
     compile_command = ["iverilog", "-g2012", "-s", "xcheck_tb", "-o", str(BUILD / "xcheck.vvp"),
-                       *map(str, sources), str(ROOT / "tb" / "xcheck_tb.sv")]
+                       *map(str, sources), str(root / "tb" / "xcheck_tb.sv")]
     result = subprocess.run(compile_command, capture_output=True, text=True)
     (BUILD / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:

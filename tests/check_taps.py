@@ -34,7 +34,7 @@ def window(taps):
     return words, gain, loading, expected
 
 
-def run(taps, threads, rtl):
+def run(taps, threads, source_root):
     """Build and run the bench; returns (figures, coefficients, expected, passed, note)."""
     folder = BUILD / f"taps{taps}"
     shutil.rmtree(folder, ignore_errors=True)
@@ -44,11 +44,11 @@ def run(taps, threads, rtl):
     (folder / "window.hex").write_text("".join(f"{w:016x}\n" for w in words))
 
     (folder / "icg.sv").write_text(ICG_MODEL)
-    sources = sorted(rtl.glob("*.sv")) + sorted((ROOT / "tb" / "models").glob("*.sv"))
+    sources = sorted((source_root / "rtl").glob("*.sv")) + sorted((source_root / "tb" / "models").glob("*.sv"))
     sources.append(folder / "icg.sv")
     build = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-j", str(threads), "--top-module", "taps_tb", f"-GTAPS={taps}", "-Mdir", str(folder / "obj"),
-             "-o", "taps_tb", *map(str, sources), str(ROOT / "tb" / "taps_tb.sv")]
+             "-o", "taps_tb", *map(str, sources), str(source_root / "tb" / "taps_tb.sv")]
     log = folder / "build.log"
     with open(log, "w") as handle:
         status = subprocess.run(build, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -71,7 +71,8 @@ def main():
                         help="expected latency in cycles (a wrong value shows that the check fails)")
     parser.add_argument("--taps", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder (a patched copy for an ECO)")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder with rtl/ and tb/ (a patched copy for an ECO)")
     arguments = parser.parse_args()
 
     if shutil.which("verilator") is None:
@@ -83,7 +84,7 @@ def main():
     for taps in arguments.taps:
         k = dpd.coefficient_count(taps)
         budget = CYCLES_PER_K_SQUARED * k * k
-        figures, coefficients, expected, passed, note = run(taps, arguments.threads, arguments.rtl)
+        figures, coefficients, expected, passed, note = run(taps, arguments.threads, arguments.sources)
         latency = figures.get("latency_cycles")
         cycles = figures.get("update_cycles")
         matches = expected is not None and coefficients == expected

@@ -2,10 +2,10 @@
 # Own checks on the routed block, beside the sign-off command
 set -u
 cd "$(dirname "$0")/.."
-# Arguments: variant, views folder, RTL folder (a patched copy for an ECO variant)
+# Arguments: variant, views folder, folder with rtl/ and tb/ (a patched copy for an ECO variant)
 variant=${1:-base}
 views=${2:-build/flow/views}
-rtl=${3:-rtl}
+sources=${3:-.}
 results=build/flow/results/asap7/moresca_dpd/$variant
 logs=build/own_checks/$variant
 mkdir -p "$logs"
@@ -42,8 +42,8 @@ run vt_mix openroad -python -exit -no_splash tests/check_vt_mix.py "$results/6_f
 run clock_tree tclsh tests/check_clock_tree.tcl -db "$results/6_final.odb" -spef "$results/6_final.spef"
 run views make --no-print-directory check-views VARIANT="$variant" VIEWS_DIR="$views"
 run array python3 tests/check_array.py --results "$results"
-run reset_x python3 tests/check_reset_x.py --rtl "$rtl"
-run taps python3 tests/check_taps.py --rtl "$rtl"
+run reset_x python3 tests/check_reset_x.py --sources "$sources"
+run taps python3 tests/check_taps.py --sources "$sources"
 
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
