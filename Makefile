@@ -136,7 +136,8 @@ clip-mutants:
 	$(PYTHON) tests/check_clip_mutants.py --jobs 2 > $(SIGNOFF_LOGS)/clip_mutants.log 2>&1; \
 		echo $$? > $(SIGNOFF_LOGS)/clip_mutants.status; tail -n 5 $(SIGNOFF_LOGS)/clip_mutants.log
 
-signoff-1.1:
+# The patched sources are laid out again, since the mutant check works on copies of them meanwhile
+signoff-1.1: clip-sources
 	$(call signoff_verdict,moresca_dpd_clip,$(CLIP_ECO_VARIANT))
 	$(MAKE) --no-print-directory own-checks-clip; echo $$? > $(SIGNOFF_LOGS)/own_checks_1.1.status
 
