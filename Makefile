@@ -11,10 +11,11 @@ PLACED = $(RESULTS)/3_place.odb
 ROUTED = $(RESULTS)/6_final.odb
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on make's command line. DFFHQx4 has no scan twin,
-# and SDF and ICG cells are allowed, since scan and the clock gates use them.
+# and SDF and ICG cells are allowed, since scan and the clock gates use them. The flow runs one step at a time
+# even under make signoff's parallel jobs, since a list of do- steps has no order of its own.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(VARIANT) TAPS=$(TAPS) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
