@@ -224,6 +224,8 @@ clip-route:
 		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl > $(CLIP_LOGS)/eco_route.log 2>&1; }
 	$(ORFS) FLOW_VARIANT=clip do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(MAKE) --no-print-directory eco VARIANT=clip
+	CHECK_DB=$(BUILD)/results/asap7/moresca_dpd/$(CLIP_ECO_VARIANT)/6_final.odb \
+		openroad -no_splash -exit flow/check_wires.tcl
 
 # Layout picture of release 1.1 with the ECO's new and changed cells marked
 .PHONY: picture-clip
