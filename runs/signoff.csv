@@ -21,3 +21,25 @@ moresca_dpd,synth_cells,52375
 moresca_dpd,timed_endpoints,26569
 moresca_dpd,update_cycles_per_coefficient_squared,529.852
 moresca_dpd,wire_length_um,364629
+moresca_dpd_clip,bench_coefficients,9
+moresca_dpd_clip,bench_dac_cycles,16384
+moresca_dpd_clip,bench_dac_samples,16384
+moresca_dpd_clip,bench_latency_cycles,12
+moresca_dpd_clip,bench_transmit_from_ns,206
+moresca_dpd_clip,bench_transmit_to_ns,45615
+moresca_dpd_clip,bench_update_cycles,42918
+moresca_dpd_clip,cell_area_um2,8288.1
+moresca_dpd_clip,core_area_um2,18898.8
+moresca_dpd_clip,die_area_um2,19199.5
+moresca_dpd_clip,excepted_endpoints,15
+moresca_dpd_clip,exceptions,4
+moresca_dpd_clip,hold_slack_ns,0.003475
+moresca_dpd_clip,max_delays_ns,0.889
+moresca_dpd_clip,period_ns,0.889
+moresca_dpd_clip,power_mw,64.6605
+moresca_dpd_clip,samples_per_cycle,1
+moresca_dpd_clip,setup_slack_ns,0.006133
+moresca_dpd_clip,synth_cells,52197
+moresca_dpd_clip,timed_endpoints,26589
+moresca_dpd_clip,update_cycles_per_coefficient_squared,529.852
+moresca_dpd_clip,wire_length_um,365838
