@@ -540,4 +540,9 @@ the same run the own checks compared the three Liberty models with the extracted
 timed two abutted instances flat (bus setup +554.6 ps at SS, bus hold +57.2 ps at FF, hold inside an instance
 the same flat and alone) (``tests/check_views.py``, ``tests/check_array.py``), and ``tests/check_row.py``
 simulated the row of eight at RTL in CI. Their figures, and what was not run, are in ``runs/full_4.rst`` and
-``runs/README.rst``. No chip-level timing, grid or DRC run exists.
+``runs/README.rst``.
+
+The views of release 1.1 were written by ``make signoff`` (``make views VARIANT=clip_eco``) from the routed
+database of the ECO, whose sign-off run ended SIGNOFF PASS (``runs/clip_eco_1.rst``). The same own checks
+passed on them: the three Liberty models lie within 1.5 ps of the extracted netlist, two abutted instances timed flat give bus setup +558.2 ps at SS and bus hold +56.9 ps at FF with hold inside an instance the same flat and alone, and the LEF has release 1.0's size and its 238 pins unchanged. The row simulation in CI runs release 1.0's RTL. No chip-level timing, grid or
+DRC run exists.

@@ -1,11 +1,14 @@
 """Render an ECO's routed DEF to a PNG with the cells that the start DEF lacks marked in red."""
 import argparse
-import glob
 import os
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import load_options  # noqa: E402
 
 
 def components(path):
@@ -46,18 +49,8 @@ def main():
                if name in start and start[name][0] != place[0] and not place[0].startswith("FILLER")}
     print(f"eco_picture: {len(new)} new cells, {len(changed)} start cells of another master")
 
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeregfile_128x64.lef")]
-    config.lef_files = lefs
-    config.macro_resolution_mode = 1
-    options.lefdef_config = config
-
     layout = db.Layout()
-    layout.read(args.final, options)
+    layout.read(args.final, load_options(args.final))
     top = layout.top_cell()
     marks = layout.layer(db.LayerInfo(999, 0, "eco"))
     scale = layout.dbu

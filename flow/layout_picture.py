@@ -7,16 +7,11 @@ import klayout.db as db
 import klayout.lay as lay
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="DEF or GDS")
-    parser.add_argument("png")
-    parser.add_argument("--width", type=int, default=600)
-    args = parser.parse_args()
-
+def load_options(layout):
+    """Options that read a DEF with the platform's LEFs, or a GDS as it is."""
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     options = db.LoadLayoutOptions()
-    if args.layout.endswith(".def"):
+    if layout.endswith(".def"):
         config = options.lefdef_config
         lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
         lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -24,6 +19,16 @@ def main():
         config.lef_files = lefs
         config.macro_resolution_mode = 1
         options.lefdef_config = config
+    return options
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", help="DEF or GDS")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=600)
+    args = parser.parse_args()
+    options = load_options(args.layout)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

@@ -149,7 +149,17 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's, LVS clean
      - 8,280 (placed cells)
+   * - `clip_eco_1.rst`_ (release 1.1)
+     - 5f87a0d with ``eco/clip/rtl.patch`` (revision 0x02)
+     - functional ECO on release 1.0's routed database, timing ECO, whole sign-off: SIGNOFF PASS moresca_dpd_clip: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record, own checks 11 of 11
+     - +6.1
+     - 0
+     - +3.5
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,288 (placed cells)
 
+.. _clip_eco_1.rst: clip_eco_1.rst
 .. _taps_cells.rst: taps_cells.rst
 .. _eco_2.rst: eco_2.rst
 .. _full_4.rst: full_4.rst

@@ -7,24 +7,56 @@ and a constant for LO leakage), captures what it sent and what the shared feedba
 equations for a new coefficient set with an FP32 LDL^H solver, and swaps the set in on a strobe that all eight
 abutted instances share.
 
-<img src="runs/layout_routed.png" width="300" alt="moresca_dpd, routed, release 1.0">
+<img src="runs/layout_clip.png" width="300" alt="moresca_dpd release 1.1, routed, with the ECO's cells marked in red">
 
-**Release 1.0 is commit b8e5b49, and the block is signed off.** `make signoff` from a clean checkout
-at that commit rebuilt it from the RTL to GDS, with the ECO, and its whole sign-off run ended
-`SIGNOFF PASS moresca_dpd: 27 passed`; `tests/own_checks.sh` passed 11 of 11 in the same run, and
-`signoff run signoff/moresca_dpd.toml --release` on that build ended `SIGNOFF PASS moresca_dpd: 29 passed`, lock
-and record included (`runs/release_1.0.rst`). `signoff/pending`
-is empty and there is no `tb/pending`. The records of these runs were committed after the release commit.
+**Release 1.1 is commit bdb431d, register revision 0x02, and it is signed off.** It adds a clipping monitor
+(`STATUS[9]` `clipped`, `IRQ_ENABLE[2]`, ID 0x4D440229 at TAPS = 2; `doc/interface.rst`, Revisions), made as a
+functional ECO on release 1.0's routed database (`runs/clip_eco_1.rst`). In the runs of that record
+(`make signoff`, and its release 1.1 targets again after two faults were fixed) the configuration
+`signoff/moresca_dpd_clip.toml` ended `SIGNOFF PASS moresca_dpd_clip: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`, with the
+[frozen] table passing (77 cells added, 0 removed, 1 resized, 0 moved, 1,515 nets rerouted) and `tests/own_checks.sh` passing 11 of 11 on the variant `clip_eco`;
+`signoff run signoff/moresca_dpd_clip.toml --release` on that build ended `SIGNOFF PASS moresca_dpd_clip: 30 passed; not applicable: antenna, rebuilt, levels, faults` (lock 1 of 1 and record 24 of 24 included) in a checkout of bdb431d with the locked files beside it.
 
-The picture is the released block as the flow's final report renders it (`runs/full_4.rst`): the transmit
-datapath fills the west column, the four capture SRAMs sit in the north-east corner, two by two with a 2.16 um gap
-in each column, and the Gram SRAM below them on the east edge. The observation bus enters on the west edge and
-leaves on the east edge at the same height.
+**Release 1.0 is commit b8e5b49, register revision 0x01, and it stays as it was.** The frozen RTL (5f87a0d) and
+the scripts that build release 1.0 are unchanged, and `make signoff` rebuilds its database and its sign-off
+before the ECO: in run 3 of `runs/clip_eco_1.rst` it ended `SIGNOFF PASS moresca_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` again, with own checks 11 of 11. Its figures are those
+of `runs/full_4.rst`, and `runs/release_1.0.rst` holds its release run. `signoff/pending` is empty and there is
+no `tb/pending`.
+
+The picture is release 1.1 with the ECO's 77 new cells and its one changed gate marked in red
+(`make picture-clip`): the clip flags and their cones by the datapath's stage 10 at the north edge, the status
+flag, the enable and the read data patches by the register block in the lower half. Under them lies release 1.0:
+the transmit datapath fills the west column, the four capture SRAMs sit in the north-east corner, two by two
+with a 2.16 um gap in each column, and the Gram SRAM below them on the east edge.
 
 ## Targets and results
 
+### Release 1.1
+
+Figures are from run 5 of `runs/clip_eco_1.rst` (`make build-1.1` and `make signoff-1.1`, variant `clip_eco`,
+commit b3e08d1), its
+sign-off run of `signoff/moresca_dpd_clip.toml` (the `moresca_dpd_clip` rows of `runs/signoff.csv`) and
+`tests/own_checks.sh` on that variant. Release 1.0's figures follow in the next table.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 889 ps at SS and FF, both modes, extracted, 5% OCV | setup +6.1 ps at SS in `func` (+568.2 ps in `shift`), hold +3.5 ps at FF in both modes; TT +155.4 and +11.9 ps (release 1.0: +6.3 and +3.4 ps) | `clip_eco_1` |
+| ECO size | at most 200 cells added (the ECO's own goal) | 77 cells added (5 scan flops and 72 gates), 0 removed, 1 resized (`_56562_`, OA211x2 to OA21x2), 0 moved; 1,515 nets rerouted by sign-off's count (the ECO unrouted 1,951) | `clip_eco_1` ([frozen]) |
+| Frozen layout | ports, pin shapes, pin order, outline and placement of release 1.0 | all five unchanged; no start cell moved | `clip_eco_1` ([frozen]) |
+| Function | revision 0x02; latency, throughput and update cycles as in revision 0x01 | 11 bench runs pass, `clipped` among them; 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9; equivalence with the patched RTL's synthesis | `clip_eco_1`, `tests/check_taps.py` |
+| Mutants of the new logic | every one caught | 26 of 26 caught by the `clipped` run (`tests/check_clip_mutants.py`) | `clip_eco_1` |
+| Size | about 50,000 cells | 52,197 cells synthesized from the patched RTL, 56,271 placed (8,288 um2, 60.6% of the core); 6,410 registers | `clip_eco_1` |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 272.6 ps and 43.6 ps, TT 200.9 and 31.4 ps, FF 162.8 and 26.2 ps; `axi_clk` within 9.0 ps; 37.8 ps between `clk` and `axi_clk` registers that exchange data at SS | `tests/check_clock_tree.tcl` in `clip_eco_1` |
+| SLVT share | at most 35% of cells | 3.2% of cells (2.4% of area) | `tests/check_vt_mix.py` in `clip_eco_1` |
+| Power, IR drop | 3% per rail | 64.7 mW on the workload at TT; static drop 1.78% on VDD and 2.21% on VSS, both worst at the Gram SRAM | `clip_eco_1` |
+| Routing, DRC, LVS, slew | no marker, no class of error beyond a stock block's; 320 ps slew | no router marker, no judged DRC marker (10,987 in 19 rules that stock blocks break too), LVS clean (0 of 56,167 nets open); worst slew 282.4 ps at SS, clock slew 26.3 ps | `clip_eco_1` |
+| Scan | eight chains, flush | 902 or 903 flops on each `clk` chain, 93 on `axi_clk`; 8 of 8 chains flush | `tests/check_scan.py` in `clip_eco_1` |
+| Arraying | two abutted instances; Liberty within 10 ps | bus setup +558.2 ps at SS, hold +56.9 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.5 ps; LEF with release 1.0's size and 238 pins unchanged | `tests/check_array.py`, `tests/check_views.py` in `clip_eco_1` |
+
+### Release 1.0
+
 Figures are from `make signoff` at commit b8e5b49 (`runs/full_4.rst`: variant `base_eco`, RTL commit 5f87a0d),
-its whole sign-off run (`runs/signoff.csv`) and `tests/own_checks.sh` in the same run.
+its whole sign-off run (the `moresca_dpd` rows of `runs/signoff.csv`) and `tests/own_checks.sh` in the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,44 +77,55 @@ its whole sign-off run (`runs/signoff.csv`) and `tests/own_checks.sh` in the sam
 
 ## State
 
-Release 1.0 (commit b8e5b49) is signed off. The RTL is frozen at commit 5f87a0d and no RTL change was needed
-after it. The fourth full pass (`runs/full_4.rst`) repaired slew 20% inside the limit from the resize stage on,
-which cleared the 19 slew pins that had kept the third pass open, and met setup and hold at every corner in
-both modes with no ECO change; the ECO stage ran and found nothing to repair. The ECO's routing, which had
-stopped the second and third passes with DRT-1231, now finishes in a session of its own (`runs/eco_2.rst`).
+Release 1.1 (commit bdb431d) and release 1.0 (commit b8e5b49) are signed off. The RTL is frozen at commit
+5f87a0d. Revision 0x02 exists only as patches in `eco/clip/` (`rtl.patch` for the RTL, `tb.patch` and
+`taps.patch` for the benches), which `make clip-sources` applies to a copy in `build/clip/src`, and as the ECO
+on release 1.0's routed database: `flow/clip_patch.py` writes the netlist edit from the patched RTL's synthesis
+(new registers with copies of their cones, small patches at three D pins, one gate of a fourth register's cone
+simplified), `flow/clip_eco.tcl` places it around the fixed start cells, stitches the five new scan flops and
+routes the touched nets, and `make eco` then repairs timing with extracted parasitics as for release 1.0. The
+ECO keeps the placement but touches every layer; the base has no spare cells, so it is not a metal-only change.
 
 Open or weak, as found:
 
-* After the release, the ECO was found to leave scan enable branches unrepaired (it passed the constant
-  `scan_en` by, `runs/eco_2.rst`); commit 8cf6163 fixes that. The released block needed no ECO change, so the
-  release is unaffected. The fixed ECO on the third pass's database buffered those branches, routed in its
-  second session and gave SIGNOFF PASS (29 passed) there too (`runs/eco_2.rst`; own checks not run on it).
-* Hold at FF is met by 3.4 ps, on the Gram SRAM's write data. Flat timing of two abutted instances costs
-  nothing inside an instance (`tests/check_array.py`), so a row keeps that margin; it is small, and it rests on
-  the SRAM's typical-only model.
+* The `make signoff` run of release 1.1 was not one run from an empty build folder. A clean checkout built
+  release 1.0 from the RTL to GDS, and `make signoff` then ran in that checkout, keeping those stages by content;
+  its release 1.1 part was run again by its own targets after two faults found on the way were fixed
+  (`runs/clip_eco_1.rst` lists the commits and the faults).
+* The timing ECO's threshold-voltage swap in place can take the wires off the swapped cell's nets, and when it
+  makes no other change it routes nothing, which left two nets open in a trial of release 1.1
+  (`runs/clip_eco_1.rst`). Release 1.0's ECO swapped nothing, so it is unaffected; the release 1.1 build now
+  fails on any net without a wire (`flow/check_wires.tcl`), and the ECO script itself, a release 1.0 script,
+  was left as it is.
+* Hold at FF is met by 3.5 ps in release 1.1 and 3.4 ps in release 1.0. Flat timing of two abutted
+  instances costs nothing inside an instance (`tests/check_array.py`), so a row keeps that margin; it is small,
+  and it rests on the SRAM's typical-only model.
 * The SRAMs have typical-only timing and no power views of their own, so their paths, the power and the drop
   are estimates.
 
 The own checks that the command does not make are in `tests/`: scan arcs and scan flush, supply shorts and
 straps, four-state reset, latency and update cycles at every TAPS, Vt mix, clock insertion and skew at SS, TT and
 FF, floorplan, utilization and pin placement, the timing views against the extracted netlist, the flat row of two
-instances and the row simulation of eight. Each was seen to fail on a bad input.
+instances, the row simulation of eight, the mutants of the clipping monitor and the wires of the ECO's database.
+Each was seen to fail on a bad input.
 
 ## Hand-off
 
-`make signoff` writes these from the routed database of the ECO variant (`base_eco`); `make views VARIANT=...`
-writes the views of any variant into `build/flow/views`. Each was checked in the run of `runs/full_4.rst`.
+`make signoff` writes the views of release 1.0 from the variant `base_eco` into `build/flow/views`, and those of
+release 1.1 from the variant `clip_eco` into `build/flow/views_clip`, under the same names; `make views
+VARIANT=... VIEWS_DIR=...` writes the views of any variant. Release 1.1 keeps release 1.0's LEF pins and
+outline, which its frozen table holds. Each view was checked in the runs named.
 
 | View | File | Built by | Checked by |
 |---|---|---|---|
-| Layout | `build/flow/results/asap7/moresca_dpd/base_eco/6_final.gds` | `make signoff` (`make gds`, `make eco`) | `signoff run` (drc, lvs, routing) in `full_4` |
-| Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `full_4` |
-| Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (within 1.5 ps of the extracted netlist, limit 10 ps) in `full_4` |
-| Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `full_4` |
-| Parasitics | `moresca_dpd.spef` | the flow's extraction | `tests/check_array.py`, `signoff run` (parasitics) in `full_4` |
+| Layout | `build/flow/results/asap7/moresca_dpd/clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `clip_eco_1` and `full_4` |
+| Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `clip_eco_1` and `full_4` |
+| Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (limit 10 ps) in `clip_eco_1` and `full_4` |
+| Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `clip_eco_1` and `full_4` |
+| Parasitics | `moresca_dpd.spef` | the flow's extraction | `tests/check_array.py`, `signoff run` (parasitics) in `clip_eco_1` and `full_4` |
 | Constraints | `moresca_dpd_func.sdc`, `moresca_dpd_shift.sdc` (plain SDC, reference pins written out) | `make views` | written and read back by OpenSTA in `make views` |
-| Reference model | `model/` | | `signoff run` (bench) in `full_4`, CI |
-| Arraying results | `build/array/`, `build/own_checks/` | `tests/own_checks.sh` | `tests/check_array.py`, `tests/check_views.py` in `full_4` |
+| Reference model | `model/` | | `signoff run` (bench) in `clip_eco_1`, `full_4`, CI |
+| Arraying results | `build/array/`, `build/own_checks/` | `tests/own_checks.sh` | `tests/check_array.py`, `tests/check_views.py` in `clip_eco_1` and `full_4` |
 | Integration notes | `doc/integration.rst` | | |
 
 ## Layout of the repository
@@ -94,6 +137,7 @@ writes the views of any variant into `build/flow/views`. Each was checked in the
 | `model/` | bit-exact Python reference model and the closed-loop demonstration |
 | `tests/` | expected-data generator and generated cases (`tests/cases/`), own checks, the CI script |
 | `flow/` | constraints, ORFS design configuration, floorplan, grid, hook and ECO scripts, view scripts |
+| `eco/` | release 1.1's patches to the RTL and the benches, and its design file for the sign-off |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -107,21 +151,24 @@ module (`$PYTHON_EXE`) and Python 3 with numpy.
 ## Commands
 
 The test command is `make ci`. It runs `signoff run signoff/moresca_dpd.toml --only
-lock,design,bench,mutants,coverage`, the flow through placement (`make place`, which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), and then side by side
-`signoff run --early` on the placed database, the floorplan check and the scan arcs and flush on the placed
-netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI places as its own variant
-`ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line of passed and failed
-checks; a clean-clone run of commit ba0ec5c took 14 minutes (848 s, 8 passed, on an idle machine), one of
-65bffb8 15 minutes (891 s, with an ECO beside it) and one of cde39dc 17 minutes (1,030 s, on a loaded machine), against 29 minutes for 7125b05 and 37 before that. `.ci/run` installs what is missing and calls
-it. Routing and the whole sign-off are not part of CI; `make signoff` runs them (2 h 29 min from a clean checkout on eight threads, `runs/full_4.rst`).
+lock,design,bench,mutants,coverage`, release 1.1's patched RTL and bench (`make clip-sources`, then `signoff run
+signoff/moresca_dpd_clip.toml --only design,bench`), the flow through placement (`make place`, which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), and then
+side by side `signoff run --early` on the placed database, the floorplan check and the scan arcs and flush on the
+placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
+places as its own variant `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line
+of passed and failed checks; a clean-clone run of commit 897e3d9 took 19 minutes (1,161 s, 9 passed, beside a
+routing run, two sign-off runs and the mutant check), one of ba0ec5c 14 minutes (848 s, 8 passed, on an idle
+machine). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
+of CI; `make signoff` runs them (no single run from an empty build folder; its parts took 1 h 39 min for release 1.0's GDS, 12 min for release 1.0's ECO, 57 min for release 1.1's build beside release 1.0's checks and 38 min for release 1.1's checks on eight threads, `runs/clip_eco_1.rst`).
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant); a stage is kept while the content of its inputs is unchanged |
 | `make eco` | the ECO on the routed database, as the variant `NAME_eco` with its own GDS |
-| `make signoff` | GDS, ECO, views, the whole `signoff run --record` and `tests/own_checks.sh` |
+| `make signoff` | both releases: GDS, ECO, views, the whole `signoff run --record` and `tests/own_checks.sh` of release 1.0, then release 1.1's ECO, views, sign-off, own checks and `tests/check_clip_mutants.py`; it fails unless both verdicts are SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`) |
+| `make clip-sources`, `clip-synth`, `clip-eco` | release 1.1's patched copy, its synthesis, and the ECO on release 1.0's database (variants `clip` and `clip_eco`) |
 | `make views` | hand-off views in `build/flow/views` |
 | `make early`, `make check-floorplan`, `make scan-check` | early sign-off, floorplan check and scan checks of the placed database |
-| `make picture`, `make picture-routed` | `runs/layout_place.png`, `runs/layout_routed.png` |
+| `make picture`, `make picture-routed`, `make picture-clip` | `runs/layout_place.png`, `runs/layout_routed.png`, `runs/layout_clip.png` |
 | `python3 tests/make_cases.py` | regenerates `tests/cases/` from the model |
