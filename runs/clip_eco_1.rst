@@ -31,7 +31,8 @@ All on eight threads, in one checkout under ``/var/cache`` with an empty build f
    the timing ECO and a whole sign-off run, which found the two open nets described below.
 5. Commit b3e08d1 (the SLVT patch OR and the wire check), in the checkout of runs 2 and 3: ``make build-1.1``
    (the ECO, the timing ECO, the wire check and the views) and ``make signoff-1.1`` (the sign-off run with
-   ``--record`` and ``tests/own_checks.sh clip_eco``). ``make build-1.1`` took 57 minutes and ``make signoff-1.1`` 38 minutes, and both left status 0.
+   ``--record`` and ``tests/own_checks.sh clip_eco``). ``make build-1.1`` took 57 minutes and
+   ``make signoff-1.1`` 38 minutes, and both left status 0.
 
 How the ECO is made
 ===================
@@ -43,11 +44,11 @@ has exactly five registers that the database lacks, and every other register nam
 
 * Each new register comes over as a scan flop (SDFH of the same drive and threshold) with a copy of its fan-in
   cone from the patched synthesis, down to registers that the database has. Synthesis buffers become wires.
-  The five cones hold 72 gates.
+  The five cones hold 65 gates.
 * Three registers whose next state gains a term get a patch at their D pin, the old D ORed with the new term
   built from register outputs: ``regs.ack_rdata[9]`` (ID bit 9 of revision 0x02 and ``STATUS.clipped``),
   ``regs.ack_rdata[2]`` (``IRQ_ENABLE[2]``) and ``regs.irq_level`` (``clipped`` and ``IRQ_ENABLE[2]`` outside
-  core reset). Each takes two or three gates, which are among the 72.
+  core reset). They take seven gates, which with the cones make the 72 new gates.
 * ``regs.ack_rdata[8]`` loses ID bit 8 (revision 0x01 to 0x02). ``select_id`` enters that register's cone at
   exactly one gate, ``_56562_`` (OA211x2), and no other path from it reaches the cone, so that gate becomes an
   OA21x2 in the same place with its ``select_id`` input taken as inactive.
