@@ -15,51 +15,73 @@ ROUTED = $(RESULTS)/6_final.odb
 # even under make signoff's parallel jobs, since a list of do- steps has no order of its own.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(VARIANT) TAPS=$(TAPS) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE)"
+# Speed grade: 1125 (releases 1.0 and 1.1) or 1250 (flow/config_1250.mk). The 1.25 GHz grade bars further
+# thresholds, more of them in synthesis than in the later stages; its configuration names them.
+GRADE ?= 1125
+CONFIG = $(if $(filter 1250,$(GRADE)),flow/config_1250.mk,flow/config.mk)
+config_value = $(shell sed -n 's/^export $(1) *= *//p' $(CONFIG))
+STAGE_DONT_USE = $(DONT_USE) $(call config_value,MORESCA_DONT_USE)
+SYNTH_DONT_USE = $(DONT_USE) $(call config_value,MORESCA_DONT_USE_SYNTH)
+
+ORFS_BASE = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+	WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=$(VARIANT) TAPS=$(TAPS) NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(STAGE_DONT_USE)"
+ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
 # Results are kept by the content of their inputs, not their dates. A stage variable given on make's command
 # line counts too.
 STAMP_VARIABLES = GPL_TIMING_DRIVEN
 STAMP_OVERRIDES = $(foreach v,$(STAMP_VARIABLES),$(if $(filter command line,$(origin $(v))),$(v)=$($(v))))
-STAMPS = $(PYTHON) flow/stamps.py $(RESULTS) TAPS=$(TAPS) $(STAMP_OVERRIDES)
+STAMPS = $(PYTHON) flow/stamps.py --config $(CONFIG) $(RESULTS) TAPS=$(TAPS) $(STAMP_OVERRIDES)
 
 .PHONY: all synth floorplan place cts grt route gds check-floorplan early clean
 
 all: gds
 
-synth floorplan:
+synth:
 	$(STAMPS)
-	$(ORFS) $@
+	$(ORFS_SYNTH) synth
+
+floorplan:
+	$(STAMPS)
+	$(ORFS_SYNTH) synth
+	$(ORFS) floorplan
 
 CHECK_FLOORPLAN ?= 1
 place:
 	$(STAMPS)
+	$(ORFS_SYNTH) synth
 	$(ORFS) place
 	if [ "$(CHECK_FLOORPLAN)" = 1 ]; then $(MAKE) --no-print-directory check-floorplan; fi
 
 cts:
 	$(STAMPS)
+	$(ORFS_SYNTH) synth
 	$(ORFS) cts
 
 grt:
 	$(STAMPS)
+	$(ORFS_SYNTH) synth
 	$(ORFS) grt
 
 route:
 	$(STAMPS)
+	$(ORFS_SYNTH) synth
 	$(ORFS) route
 
 gds:
 	$(STAMPS)
+	$(ORFS_SYNTH) synth
 	$(ORFS) finish
 
+# Pins and outline are release 1.0's in every grade (tests/release_1.0_pins.csv)
 check-floorplan:
-	openroad -python -exit -no_splash tests/check_floorplan.py flow/config.mk $(PLACED) --synth $(RESULTS)/1_synth.odb
+	openroad -python -exit -no_splash tests/check_floorplan.py $(CONFIG) $(PLACED) --synth $(RESULTS)/1_synth.odb
+	openroad -python -exit -no_splash -no_init tests/check_pins.py placed $(PLACED) tests/release_1.0_pins.csv
 
+EARLY_CONFIG = $(if $(filter 1250,$(GRADE)),signoff/moresca_dpd_1250.toml,signoff/moresca_dpd.toml)
 early:
-	signoff run signoff/moresca_dpd.toml --early $(PLACED) --out $(BUILD)/../signoff/early
+	signoff run $(EARLY_CONFIG) --early $(PLACED) --out $(BUILD)/../signoff/early
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/objects $(BUILD)/reports
@@ -76,6 +98,7 @@ eco:
 	mkdir -p $(ECO_RESULTS) $(BUILD)/logs/asap7/moresca_dpd/$(ECO_VARIANT)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb $(RESULTS)/5_1_grt.sdc $(RESULTS)/clock_period.txt $(ECO_RESULTS)/
 	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		MORESCA_GRADE="$(call config_value,MORESCA_GRADE)" MORESCA_DONT_USE="$(call config_value,MORESCA_DONT_USE)" \
 		ECO_INPUT=$(RESULTS)/5_2_route.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_OUTPUT=$(ECO_RESULTS)/5_2_route.odb \
 		ECO_REPORT=$(ECO_RESULTS)/eco_report.txt ECO_PLACED=$(ECO_RESULTS)/eco_placed.odb \
 		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || \
@@ -232,3 +255,32 @@ clip-route:
 picture-clip:
 	$(PYTHON) flow/eco_picture.py $(CLIP_START)/6_final.def \
 		$(BUILD)/results/asap7/moresca_dpd/$(CLIP_ECO_VARIANT)/6_final.def runs/layout_clip.png
+
+# Release 2.0: the 1.25 GHz grade of revision 0x02
+# A new base from the patched sources that make clip-sources lays out, with spare cells, timed at 800 ps. Its
+# timing ECO is release 1.0's make eco, and it is signed off as moresca_dpd_1250.
+GRADE_VARIANT = g1250
+GRADE_ECO_VARIANT = $(GRADE_VARIANT)_eco
+GRADE_RESULTS = $(BUILD)/results/asap7/moresca_dpd/$(GRADE_ECO_VARIANT)
+GRADE_VIEWS = $(BUILD)/views_1250
+.PHONY: grade-gds grade-eco build-1250 signoff-1250 own-checks-1250
+grade-gds: clip-sources
+	$(MAKE) --no-print-directory gds GRADE=1250 VARIANT=$(GRADE_VARIANT)
+
+# make signoff lays out the patched sources once, ahead of every job that reads them
+grade-eco:
+	$(MAKE) --no-print-directory eco GRADE=1250 VARIANT=$(GRADE_VARIANT)
+	CHECK_DB=$(GRADE_RESULTS)/6_final.odb openroad -no_splash -exit flow/check_wires.tcl
+
+build-1250:
+	$(MAKE) --no-print-directory gds GRADE=1250 VARIANT=$(GRADE_VARIANT) && \
+		$(MAKE) --no-print-directory grade-eco && \
+		$(MAKE) --no-print-directory views GRADE=1250 VARIANT=$(GRADE_ECO_VARIANT) VIEWS_DIR=$(GRADE_VIEWS); \
+		echo $$? > $(SIGNOFF_LOGS)/build_1250.status
+
+signoff-1250:
+	$(call signoff_verdict,moresca_dpd_1250,$(GRADE_ECO_VARIANT))
+	$(MAKE) --no-print-directory own-checks-1250; echo $$? > $(SIGNOFF_LOGS)/own_checks_1250.status
+
+own-checks-1250:
+	bash tests/own_checks.sh $(GRADE_ECO_VARIANT) $(GRADE_VIEWS) $(CLIP_SRC) flow/config_1250.mk

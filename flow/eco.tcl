@@ -16,6 +16,9 @@ source [file join $::env(FLOW_DIR) set_rc.tcl]
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+if {[info exists ::env(MORESCA_DONT_USE)] && $::env(MORESCA_DONT_USE) ne ""} {
+    set_dont_use $::env(MORESCA_DONT_USE)
+}
 
 set report [open $::env(ECO_REPORT) w]
 proc eco_figures {label} {
@@ -96,7 +99,20 @@ set line "ECO: $swapped cells swapped to another threshold voltage in place, [ll
 puts $line
 puts $report $line
 
-if {![llength $changed]} {
+# Nets left without wires
+# A swap in place keeps every pin shape, but repair_timing can still take the wires off the swapped cell's
+# nets. Those nets are routed again below, even when no cell was added, moved or resized.
+set unwired {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unwired $net
+}
+set line "ECO: [llength $unwired] signal nets without a wire after repair"
+puts $line
+puts $report $line
+
+if {![llength $changed] && ![llength $unwired]} {
     # Nothing to route: the wires stand as they were
     global_route -end_incremental
     write_db $::env(ECO_OUTPUT)
@@ -140,6 +156,9 @@ foreach inst $neighbours {
             dict set nets [$net getName] $net
         }
     }
+}
+foreach net $unwired {
+    dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {

@@ -6,8 +6,10 @@ scripts, of the configuration lines it reads and of the previous stage's hash. W
 recorded with the results, the stage's files are touched in order, so make sees them as current; from the first
 stage that differs, the stage's files and all later ones are removed.
 
-Usage: stamps.py RESULTS_DIR VAR=VALUE...   (the make variables that change results, such as TAPS)
-       stamps.py --accept RESULTS_DIR VAR=VALUE...   records the present hashes for the results as they are
+Usage: stamps.py [--config FILE] RESULTS_DIR VAR=VALUE...   (the make variables that change results, such as TAPS)
+       stamps.py --accept [--config FILE] RESULTS_DIR VAR=VALUE...   records the present hashes for the results as they are
+The configuration is flow/config.mk unless --config names another; a configuration that includes flow/config.mk
+reads its lines first. The synthesis stage hashes the sources under MORESCA_RTL_DIR (default rtl).
 """
 import glob
 import hashlib
@@ -21,7 +23,7 @@ PROJECT = os.path.dirname(FLOW)
 
 # Stages in order: result prefixes, own scripts and the configuration variables they read
 STAGES = [
-    ("synth", ["1_", "mem.json", "clock_period.txt"], ["rtl/*.sv", "flow/moresca_dpd.sdc"],
+    ("synth", ["1_", "mem.json", "clock_period.txt"], ["{MORESCA_RTL_DIR}/*.sv", "flow/moresca_dpd.sdc"],
      ["DESIGN_NAME", "DESIGN_NICKNAME", "PLATFORM", "VERILOG_FILES", "MORESCA_SDC", "SDC_FILE",
       "ABC_CLOCK_PERIOD_IN_PS", "ADDITIONAL_LEFS", "ADDITIONAL_LIBS", "CORNER", "CORNERS", "SLOW_LIB_FILES",
       "FAST_LIB_FILES", "VERILOG_TOP_PARAMS", "SYNTH_HDL_FRONTEND", "ASAP7_USE_VT", "ADDER_MAP_FILE",
@@ -31,7 +33,8 @@ STAGES = [
                            "flow/tapcell.tcl", "flow/pdn.tcl", "flow/post_pdn.tcl", "flow/check_supplies.tcl"],
      ["DIE_AREA", "CORE_AREA", "FOOTPRINT_TCL", "POST_FLOORPLAN_TCL", "POST_MACRO_PLACE_TCL", "TAPCELL_TCL",
       "PDN_TCL", "POST_PDN_TCL"]),
-    ("place", ["3_", "scan_chains.txt"], ["flow/scan_chains.tcl", "flow/port_buffers.tcl", "flow/post_global_place.tcl",
+    ("place", ["3_", "scan_chains.txt", "spares.txt"], ["flow/spares.tcl", "flow/scan_chains.tcl", "flow/port_buffers.tcl",
+                                                        "flow/post_global_place.tcl",
                        "flow/pre_resize.tcl", "flow/post_detail_place.tcl"],
      ["GPL_ROUTABILITY_DRIVEN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY", "POST_GLOBAL_PLACE_TCL",
       "PRE_RESIZE_TCL", "POST_DETAIL_PLACE_TCL", "TNS_END_PERCENT", "SETUP_MOVE_SEQUENCE", "SKIP_LAST_GASP",
@@ -52,12 +55,22 @@ STAGES = [
 ]
 
 
-def config_values(path, overrides):
+def config_lines(path):
+    """The configuration's variable lines, with those of an included configuration from this folder first."""
     values = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if included:
+            values.update(config_lines(os.path.join(FLOW, included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             values[match.group(1)] = match.group(2)
+    return values
+
+
+def config_values(path, overrides):
+    values = config_lines(path)
     values.update(overrides)
     return values
 
@@ -71,6 +84,7 @@ def stage_hashes(values):
     for index, (name, _, scripts, variables) in enumerate(STAGES):
         digest = hashlib.sha256(previous.encode())
         for pattern in scripts:
+            pattern = pattern.format(MORESCA_RTL_DIR=values.get("MORESCA_RTL_DIR", "rtl"))
             for path in sorted(glob.glob(os.path.join(PROJECT, pattern))):
                 digest.update(os.path.relpath(path, PROJECT).encode())
                 digest.update(open(path, "rb").read())
@@ -93,9 +107,13 @@ def main():
     accept = arguments[:1] == ["--accept"]
     if accept:
         arguments = arguments[1:]
+    config = os.path.join(FLOW, "config.mk")
+    if arguments[:1] == ["--config"]:
+        config = os.path.join(PROJECT, arguments[1])
+        arguments = arguments[2:]
     results = arguments[0]
     overrides = dict(argument.split("=", 1) for argument in arguments[1:])
-    values = config_values(os.path.join(FLOW, "config.mk"), overrides)
+    values = config_values(config, overrides)
     hashes = stage_hashes(values)
     os.makedirs(results, exist_ok=True)
     stamp_path = os.path.join(results, "stage_hashes.txt")

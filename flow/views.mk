@@ -6,8 +6,10 @@ VIEWS_DB ?= $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
 VIEWS_CORNERS = ss tt ff
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/moresca_dpd_$(corner).lib)
+VIEWS_GRADE = $(call config_value,MORESCA_GRADE)
 VIEWS_ENV = VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
-	VIEWS_SDC=$(abspath $(VIEWS_DIR))/moresca_dpd.sdc VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	VIEWS_SDC=$(abspath $(VIEWS_DIR))/moresca_dpd.sdc VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	MORESCA_GRADE="$(VIEWS_GRADE)"
 
 .PHONY: views check-views check-vt-mix check-clock-tree
 
@@ -18,11 +20,13 @@ views: $(VIEWS_DIR)/moresca_dpd.lef $(VIEWS_DIR)/moresca_dpd.v $(VIEWS_DIR)/more
 	$(VIEWS_DIR)/moresca_dpd.sdc $(VIEWS_LIBERTY) $(VIEWS_HANDOFF_SDC)
 
 # Constraints
-# write_timing_model counts the clock ports' driving cell into every arc, so the copy goes without it.
+# write_timing_model counts the clock ports' driving cell into every arc, so the copy goes without it. A
+# grade other than the first is named at the top of the copy.
 $(VIEWS_DIR)/moresca_dpd.sdc: flow/moresca_dpd.sdc
 	mkdir -p $(@D)
-	sed '/^set_driving_cell .*{clk axi_clk}/d' $< > $@.tmp
-	test $$(wc -l < $@.tmp) -eq $$(($$(wc -l < $<) - 1))
+	{ $(if $(VIEWS_GRADE),echo "set MORESCA_GRADE $(VIEWS_GRADE)";) \
+		sed '/^set_driving_cell .*{clk axi_clk}/d' $<; } > $@.tmp
+	test $$(wc -l < $@.tmp) -eq $$(($$(wc -l < $<) - 1 $(if $(VIEWS_GRADE),+ 1)))
 	mv $@.tmp $@
 
 # Abstract and netlist

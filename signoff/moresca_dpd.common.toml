@@ -1,18 +1,8 @@
-# Modes, macros, inserted scan and crossings of moresca_dpd, shared by the release 1.0 and ECO configurations
+# Macros, inserted scan and crossings of moresca_dpd, shared by every configuration
 patience = 4
 
 # axi_clk is clk divided by two at the source, rising edges aligned, and the SDC times the two together
 related_clocks = [["axi_clk", "clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["flow/moresca_dpd.sdc"]
-vars = { MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/moresca_dpd.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,5 +1,5 @@
 # Sign-off configuration of the moresca_dpd block, release 1.0 (revision 0x01)
-include = ["signoff/moresca_dpd.limits.toml", "signoff/moresca_dpd.common.toml"]
+include = ["signoff/moresca_dpd.limits.toml", "signoff/moresca_dpd.modes.toml", "signoff/moresca_dpd.common.toml"]
 design = "design.json"
 
 [vars]

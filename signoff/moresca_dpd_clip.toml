@@ -1,5 +1,5 @@
 # Sign-off configuration of release 1.1 (revision 0x02): the clipping monitor as a functional ECO on release 1.0
-include = ["signoff/moresca_dpd.limits.toml", "signoff/moresca_dpd.common.toml"]
+include = ["signoff/moresca_dpd.limits.toml", "signoff/moresca_dpd.modes.toml", "signoff/moresca_dpd.common.toml"]
 design = "eco/clip/design.json"
 
 [vars]

@@ -12,7 +12,7 @@ import floorplan  # noqa: E402
 
 ASPECT = 1.3
 START_UTILIZATION = (50.0, 58.0)
-PLACED_UTILIZATION_MAX = 70.0
+PLACED_UTILIZATION_MAX = 68.0
 PORT_BUFFER_DISTANCE = 10.0
 OBS_REGISTER_DISTANCE = 20.0
 SCAN_CHAINS = 8
@@ -31,6 +31,10 @@ def settings(config_file, overrides):
     """Literal assignments of the design configuration, with command-line overrides."""
     values = {}
     for line in open(config_file):
+        included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if included:
+            values.update(settings(os.path.join(os.path.dirname(config_file), included.group(1)), []))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match and "$" not in match.group(2):
             values[match.group(1)] = match.group(2)
@@ -73,6 +77,8 @@ def check_outline_and_utilization(block, values, synth_block):
                  if not re.match(r"(FILLER|DECAP)", inst.getMaster().getName()))
     utilization = 100 * placed / core_area
     print(f"outline {width:.3f} x {height:.3f} um, core {core_area:.0f} um2, placed utilization {utilization:.1f}%")
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    print(f"spare cells {len(spares)}, {sum(cell_area(block, inst) for inst in spares):.1f} um2, counted in the placed area")
     check(utilization <= PLACED_UTILIZATION_MAX, f"placed utilization {utilization:.1f}% is over {PLACED_UTILIZATION_MAX}%")
     if synth_block is not None:
         start = 100 * sum(cell_area(synth_block, inst) for inst in synth_block.getInsts()) / core_area

@@ -37,6 +37,7 @@ def main():
     block = db.getChip().getBlock()
     units = block.getDbUnitsPerMicron()
 
+    spares = {name: 0 for name, _ in THRESHOLDS}
     counts = {name: 0 for name, _ in THRESHOLDS}
     areas = {name: 0.0 for name, _ in THRESHOLDS}
     excluded = 0
@@ -53,6 +54,8 @@ def main():
             unknown.add(master.getName())
             continue
         counts[name] += 1
+        if inst.getName().startswith("spare_"):
+            spares[name] += 1
         areas[name] += master.getWidth() * master.getHeight() / units / units
 
     total_count = sum(counts.values())
@@ -73,6 +76,8 @@ def main():
         print(f"{name:6} {counts[name]:8d} {100 * counts[name] / total_count:8.1f} "
               f"{areas[name]:10.1f} {100 * areas[name] / total_area:7.1f}")
     print(f"{'total':6} {sum(counts.values()):8d} {'':8} {sum(areas.values()):10.1f}")
+    if sum(spares.values()):
+        print("spare cells, counted above: " + ", ".join(f"{count} {name}" for name, count in spares.items() if count))
 
     share = 100 * counts["SLVT"] / total_count
     if share > args.limit:

@@ -2,10 +2,17 @@
 # Own checks on the routed block, beside the sign-off command
 set -u
 cd "$(dirname "$0")/.."
-# Arguments: variant, views folder, folder with rtl/ and tb/ (a patched copy for an ECO variant)
+# Arguments: variant, views folder, folder with rtl/ and tb/ (a patched copy for an ECO variant), flow
+# configuration. The 1.25 GHz grade (flow/config_1250.mk) also checks its spares and its abstract against
+# release 1.0's in build/flow/views.
 variant=${1:-base}
 views=${2:-build/flow/views}
 sources=${3:-.}
+config=${4:-flow/config.mk}
+grade=$(sed -n 's/^export MORESCA_GRADE *= *//p' "$config")
+if [ -n "$grade" ]; then
+    export MORESCA_GRADE=$grade
+fi
 results=build/flow/results/asap7/moresca_dpd/$variant
 logs=build/own_checks/$variant
 mkdir -p "$logs"
@@ -30,7 +37,7 @@ for file in 6_final.odb 6_final.v 6_final.spef 1_synth.odb; do
     fi
 done
 
-run floorplan openroad -python -exit -no_splash tests/check_floorplan.py flow/config.mk "$results/6_final.odb" \
+run floorplan openroad -python -exit -no_splash tests/check_floorplan.py "$config" "$results/6_final.odb" \
     --synth "$results/1_synth.odb"
 run scan_arcs python3 tests/check_scan_arcs.py "$results/6_final.v"
 run scan_flush python3 tests/check_scan.py "$results/6_final.v"
@@ -44,6 +51,10 @@ run views make --no-print-directory check-views VARIANT="$variant" VIEWS_DIR="$v
 run array python3 tests/check_array.py --results "$results"
 run reset_x python3 tests/check_reset_x.py --sources "$sources"
 run taps python3 tests/check_taps.py --sources "$sources"
+if [ -n "$grade" ]; then
+    run spares openroad -python -exit -no_splash tests/check_spares.py "$results/6_final.odb"
+    run pins_lef python3 tests/check_pins.py lef "$views/moresca_dpd.lef" build/flow/views/moresca_dpd.lef
+fi
 
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
