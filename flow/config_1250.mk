@@ -20,3 +20,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 800
 # since the platform overwrites DONT_USE_CELLS.
 export MORESCA_DONT_USE_SYNTH = *_ASAP7_75t_R *_ASAP7_75t_SL
 export MORESCA_DONT_USE = *_ASAP7_75t_R
+
+# Spare cells
+# flow/spares.tcl puts groups of spare cells on a grid after global placement, for later metal-only changes.
+export MORESCA_SPARES = 1

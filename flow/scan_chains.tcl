@@ -9,6 +9,8 @@ set domain_flops [dict create clk {} axi_clk {}]
 set flop_clock [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare flops stay out of the chains
+    if {[string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     set trace {}
     set clock ""

@@ -36,7 +36,7 @@ STAGES = [
     ("place", ["3_", "scan_chains.txt", "spares.txt"], ["flow/spares.tcl", "flow/scan_chains.tcl", "flow/port_buffers.tcl",
                                                         "flow/post_global_place.tcl",
                        "flow/pre_resize.tcl", "flow/post_detail_place.tcl"],
-     ["GPL_ROUTABILITY_DRIVEN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY", "POST_GLOBAL_PLACE_TCL",
+     ["GPL_ROUTABILITY_DRIVEN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY", "POST_GLOBAL_PLACE_TCL", "MORESCA_SPARES",
       "PRE_RESIZE_TCL", "POST_DETAIL_PLACE_TCL", "TNS_END_PERCENT", "SETUP_MOVE_SEQUENCE", "SKIP_LAST_GASP",
       "MAX_FANOUT", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",
       "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "SLEW_MARGIN", "CAP_MARGIN"]),

@@ -291,9 +291,12 @@ def scan_loads(net, limit=16):
 
 
 def check_scan(block):
-    flops = [i for i in block.getInsts() if re.match(r"(DFF|SDF)", i.getMaster().getName())]
+    # Spare flops have SE tied low and join no chain
+    flops = [i for i in block.getInsts() if re.match(r"(DFF|SDF)", i.getMaster().getName())
+             and not i.getName().startswith("spare_")]
     scan = [i for i in flops if i.getMaster().getName().startswith("SDFH")]
-    print(f"flops {len(flops)}, scan flops {len(scan)}")
+    print(f"flops {len(flops)}, scan flops {len(scan)}, spare flops left out "
+          f"{sum(1 for i in block.getInsts() if i.getName().startswith('spare_') and i.getMaster().getName().startswith('SDFH'))}")
     check(flops and len(scan) == len(flops), f"{len(flops) - len(scan)} flops are not scan flops")
     gates = [i for i in block.getInsts() if i.getMaster().getName().startswith("ICG")]
     for inst in scan + gates:

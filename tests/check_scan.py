@@ -439,7 +439,11 @@ class Design:
         self.port_bit("scan_in", 0)
         ends = self.chain_ends()
         clocks = {}
-        flops = [name for name, (cell, _) in self.netlist.instances.items() if self.kind(cell) == "flop"]
+        # Spare flops (the 1.25 GHz grade's spare cells) belong to no chain
+        flops = [name for name, (cell, _) in self.netlist.instances.items()
+                 if self.kind(cell) == "flop" and not name.startswith("spare_")]
+        self.spare_flops = {name for name, (cell, _) in self.netlist.instances.items()
+                            if self.kind(cell) == "flop" and name.startswith("spare_")}
         flop_clock = {name: self.clock_of(name, clocks) for name in flops}
         chains = []
         problems = []
@@ -465,6 +469,9 @@ class Design:
                     break
                 if instance in placed:
                     problem = f"reaches {instance} a second time"
+                    break
+                if instance in self.spare_flops:
+                    problem = f"reaches the spare flop {instance}"
                     break
                 placed.add(instance)
                 members.append(instance)

@@ -73,7 +73,9 @@ def main():
                 failures += 1
 
         design = check_scan.Design(netlist, library)
-        flops = [name for name, (cell, _) in netlist.instances.items() if cell.startswith("SDFH")]
+        # Spare flops have SE tied low and join no chain
+        flops = [name for name, (cell, _) in netlist.instances.items()
+                 if cell.startswith("SDFH") and not name.startswith("spare_")]
         stray = []
         for name in flops:
             origin, inversions = design.source(design.pin_net(name, "SE"))

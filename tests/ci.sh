@@ -22,6 +22,10 @@ fi
 
 source tests/tally.sh
 
+# Patched sources of revision 0x02, read by release 1.1's bench and the 1.25 GHz grade's flow
+make clip-sources > build/ci/clip_sources.log 2>&1
+record clip_sources $?
+
 # Function checks and own simulations, beside the flow
 (
     signoff run signoff/moresca_dpd.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/function \
@@ -32,8 +36,7 @@ function_job=$!
 
 # Release 1.1's patched RTL and bench
 (
-    make clip-sources > build/ci/clip_sources.log 2>&1 &&
-        signoff run signoff/moresca_dpd_clip.toml --only design,bench -j 2 --out build/ci/clip_function \
+    signoff run signoff/moresca_dpd_clip.toml --only design,bench -j 2 --out build/ci/clip_function \
         > build/ci/clip_function.log 2>&1
     echo $? > build/ci/clip_function.status
 ) &
@@ -49,21 +52,25 @@ clip_job=$!
 ) &
 own_job=$!
 
-# Flow through placement, with its own checks for unconstrained endpoints, unmatched constraints, macros and supplies.
-# CI places as the variant ci, without the placer's timing-driven mode: global placement then takes about 1.5
-# minutes against 19.5 (runs/place_ci.rst). The checks below read constraints, taps, macros, pins, scan and the
-# placed area, which the resize stage's repair still sets; the timed placement is make place's.
-make place VARIANT=ci GPL_TIMING_DRIVEN=0 NUM_CORES=6 CHECK_FLOORPLAN=0 > build/ci/flow.log 2>&1
+# Flow through placement of the newest base, the 1.25 GHz grade with its spare cells, with its own checks for
+# unconstrained endpoints, unmatched constraints, macros and supplies. CI places as the variant ci, without the
+# placer's timing-driven mode: global placement then takes about 1.5 minutes against 19.5 (runs/place_ci.rst).
+# The checks below read constraints, taps, macros, pins, spares, scan and the placed area, which the resize
+# stage's repair still sets; the timed placement is make place's.
+make place GRADE=1250 VARIANT=ci GPL_TIMING_DRIVEN=0 NUM_CORES=6 CHECK_FLOORPLAN=0 > build/ci/flow.log 2>&1
 record flow $?
 tail -n 20 build/ci/flow.log
 
-# Three independent checks of the placed database at once
-make early VARIANT=ci > build/ci/early.log 2>&1 &
+# Four independent checks of the placed database at once
+make early GRADE=1250 VARIANT=ci > build/ci/early.log 2>&1 &
 early_job=$!
-make check-floorplan VARIANT=ci > build/ci/check_floorplan.log 2>&1 &
+make check-floorplan GRADE=1250 VARIANT=ci > build/ci/check_floorplan.log 2>&1 &
 floorplan_job=$!
-make scan-check VARIANT=ci > build/ci/scan_check.log 2>&1 &
+make scan-check GRADE=1250 VARIANT=ci > build/ci/scan_check.log 2>&1 &
 scan_job=$!
+openroad -python -exit -no_splash tests/check_spares.py build/flow/results/asap7/moresca_dpd/ci/3_place.odb \
+    > build/ci/check_spares.log 2>&1 &
+spares_job=$!
 wait "$early_job"
 record early $?
 tail -n 25 build/ci/early.log
@@ -73,6 +80,9 @@ cat build/ci/check_floorplan.log
 wait "$scan_job"
 record scan_check $?
 tail -n 12 build/ci/scan_check.log
+wait "$spares_job"
+record check_spares $?
+tail -n 12 build/ci/check_spares.log
 
 wait "$own_job"
 for name in check_taps check_reset_x check_row; do
@@ -81,7 +91,6 @@ for name in check_taps check_reset_x check_row; do
 done
 
 wait "$clip_job"
-tail -n 5 build/ci/clip_sources.log
 tail -n 12 build/ci/clip_function.log
 record clip_function "$(cat build/ci/clip_function.status 2>/dev/null || echo 1)"
 
