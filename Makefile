@@ -116,11 +116,12 @@ scan-check:
 	$(PYTHON) tests/check_scan_arcs.py $(BUILD)/scan_check.v
 	$(PYTHON) tests/check_scan.py $(BUILD)/scan_check.v
 
-# Sign-off and own checks of both releases
-# Release 1.0 is the routed block after its timing ECO, and release 1.1 the clipping-monitor ECO on that database.
-# Every verdict and own check runs whatever came before, each leaves its status in build/signoff_logs, and the
-# target fails unless each verdict is SIGNOFF PASS and each own check passed. Release 1.0's checks run beside
-# release 1.1's build and the mutant check, with threads shared out among the three.
+# Sign-off and own checks of all three releases
+# Release 1.0 is the routed block after its timing ECO, release 1.1 the clipping-monitor ECO on that database,
+# and release 2.0 the 1.25 GHz grade, a base of its own. Every verdict and own check runs whatever came before,
+# each leaves its status in build/signoff_logs, and the target fails unless each verdict is SIGNOFF PASS and each
+# own check passed. The phases follow the jobs' measured peak memory on a 47 GB machine (runs/README.rst): the two
+# bases route side by side (about 20 GB each), and no phase holds more than two routers.
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_JOBS = 4
 define signoff_verdict
@@ -128,16 +129,18 @@ mkdir -p $(SIGNOFF_LOGS); signoff run signoff/$(1).toml -D variant=$(2) -j $(SIG
 	> $(SIGNOFF_LOGS)/$(1).log 2>&1; tail -n 30 $(SIGNOFF_LOGS)/$(1).log; \
 	tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS'; echo $$? > $(SIGNOFF_LOGS)/$(1).status
 endef
-SIGNOFF_STEPS = views_1.0 moresca_dpd own_checks_1.0 build_1.1 clip_mutants moresca_dpd_clip own_checks_1.1
+SIGNOFF_STEPS = views_1.0 moresca_dpd own_checks_1.0 build_1.1 clip_mutants moresca_dpd_clip own_checks_1.1 \
+	build_1250 moresca_dpd_1250 own_checks_1250
 
 .PHONY: signoff signoff-1.0 build-1.1 clip-mutants signoff-1.1 own-checks own-checks-clip
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory -j2 gds clip-synth
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory clip-sources
+	$(MAKE) --no-print-directory -j3 gds grade-base clip-synth-run
+	$(MAKE) --no-print-directory -j2 eco build-1250
 	$(MAKE) --no-print-directory -j3 signoff-1.0 build-1.1 clip-mutants
-	$(MAKE) --no-print-directory signoff-1.1
+	$(MAKE) --no-print-directory -j2 signoff-1.1 signoff-1250
 	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
@@ -160,8 +163,8 @@ clip-mutants:
 	$(PYTHON) tests/check_clip_mutants.py --jobs 2 > $(SIGNOFF_LOGS)/clip_mutants.log 2>&1; \
 		echo $$? > $(SIGNOFF_LOGS)/clip_mutants.status; tail -n 5 $(SIGNOFF_LOGS)/clip_mutants.log
 
-# The patched sources are laid out again, since the mutant check works on copies of them meanwhile
-signoff-1.1: clip-sources
+# make signoff lays out the patched sources once, ahead of every job that reads them
+signoff-1.1:
 	$(call signoff_verdict,moresca_dpd_clip,$(CLIP_ECO_VARIANT))
 	$(MAKE) --no-print-directory own-checks-clip; echo $$? > $(SIGNOFF_LOGS)/own_checks_1.1.status
 
@@ -203,8 +206,11 @@ clip-sources:
 # It is kept while the patched RTL and the synthesis settings are unchanged in content.
 CLIP_RESULTS = $(BUILD)/results/asap7/moresca_dpd/clip
 CLIP_LOGS = $(BUILD)/logs/asap7/moresca_dpd/clip
-.PHONY: clip-synth
+.PHONY: clip-synth clip-synth-run
 clip-synth: clip-sources
+	$(MAKE) --no-print-directory clip-synth-run
+
+clip-synth-run:
 	key="$$(cat $(CLIP_SRC)/rtl/*.sv flow/config.mk flow/moresca_dpd.sdc | sha256sum) TAPS=$(TAPS)"; \
 	if [ -f $(CLIP_RESULTS)/1_synth.odb ] && [ "$$(cat $(CLIP_RESULTS)/synth_key.txt 2>/dev/null)" = "$$key" ]; then \
 		echo "clip-synth: the patched synthesis is current"; \
@@ -260,20 +266,26 @@ picture-clip:
 # A new base from the patched sources that make clip-sources lays out, with spare cells, timed at 800 ps. Its
 # timing ECO is release 1.0's make eco, and it is signed off as moresca_dpd_1250.
 GRADE_VARIANT = g1250
+# The grade's runs are pinned to seven threads, so that it routes beside release 1.0's eight.
+GRADE_CORES = 7
 GRADE_ECO_VARIANT = $(GRADE_VARIANT)_eco
 GRADE_RESULTS = $(BUILD)/results/asap7/moresca_dpd/$(GRADE_ECO_VARIANT)
 GRADE_VIEWS = $(BUILD)/views_1250
-.PHONY: grade-gds grade-eco build-1250 signoff-1250 own-checks-1250
+.PHONY: grade-gds grade-base grade-eco build-1250 signoff-1250 own-checks-1250
 grade-gds: clip-sources
-	$(MAKE) --no-print-directory gds GRADE=1250 VARIANT=$(GRADE_VARIANT)
+	$(MAKE) --no-print-directory grade-base
 
 # make signoff lays out the patched sources once, ahead of every job that reads them
+grade-base:
+	$(MAKE) --no-print-directory gds GRADE=1250 VARIANT=$(GRADE_VARIANT) NUM_CORES=$(GRADE_CORES)
+
 grade-eco:
-	$(MAKE) --no-print-directory eco GRADE=1250 VARIANT=$(GRADE_VARIANT)
+	$(MAKE) --no-print-directory eco GRADE=1250 VARIANT=$(GRADE_VARIANT) NUM_CORES=$(GRADE_CORES)
 	CHECK_DB=$(GRADE_RESULTS)/6_final.odb openroad -no_splash -exit flow/check_wires.tcl
 
 build-1250:
-	$(MAKE) --no-print-directory gds GRADE=1250 VARIANT=$(GRADE_VARIANT) && \
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory grade-base && \
 		$(MAKE) --no-print-directory grade-eco && \
 		$(MAKE) --no-print-directory views GRADE=1250 VARIANT=$(GRADE_ECO_VARIANT) VIEWS_DIR=$(GRADE_VIEWS); \
 		echo $$? > $(SIGNOFF_LOGS)/build_1250.status
@@ -284,3 +296,23 @@ signoff-1250:
 
 own-checks-1250:
 	bash tests/own_checks.sh $(GRADE_ECO_VARIANT) $(GRADE_VIEWS) $(CLIP_SRC) flow/config_1250.mk
+
+# Threshold mix and worst setup paths by class of a variant's stage databases, for the run records
+STAGE_DATABASES = 3_place 4_cts 5_2_route 6_final
+.PHONY: vt-stages path-classes
+vt-stages:
+	for stage in $(STAGE_DATABASES); do \
+		if [ -f $(RESULTS)/$$stage.odb ]; then \
+			echo "== $$stage"; openroad -python -exit -no_splash tests/check_vt_mix.py $(RESULTS)/$$stage.odb | tail -n 7; \
+		fi; \
+	done
+
+PATHS_STAGE ?= 4_cts
+path-classes:
+	mkdir -p $(BUILD)/paths
+	MORESCA_GRADE="$(call config_value,MORESCA_GRADE)" FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PATHS_DB=$(RESULTS)/$(PATHS_STAGE).odb \
+		PATHS_SPEF=$(if $(filter 6_final,$(PATHS_STAGE)),$(RESULTS)/6_final.spef) \
+		PATHS_OUT=$(BUILD)/paths/$(VARIANT)_$(PATHS_STAGE).txt \
+		openroad -no_splash -exit -threads 4 flow/path_classes.tcl > $(BUILD)/paths/$(VARIANT)_$(PATHS_STAGE).log 2>&1
+	head -n 25 $(BUILD)/paths/$(VARIANT)_$(PATHS_STAGE).txt

@@ -1,4 +1,7 @@
 # Spare cell groups for metal-only ECOs
+# The flow sources its hooks inside a procedure, so the names that the procedures below share are global.
+global core row_height row_count row_segments blocked row_pairs group_width reserved search_slack search_step \
+    site_width occupancy dbu
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
