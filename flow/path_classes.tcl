@@ -51,6 +51,30 @@ foreach class [lsort -command {apply {{a b} {
     lassign [dict get $classes $class] number worst
     puts $out [format "%-62s %6d %9.1f  %s" $class $number $worst [dict get $examples $class]]
 }
+# Named classes of the datapath and the interfaces
+set named {
+    "coefficient fanout into the product rows" {-from [get_cells coef_bank.coef_active*] -to [get_cells datapath.tree*.level*]}
+    "carry-save trees" {-from [get_cells datapath.tree*.level*] -to [get_cells datapath.tree*.level*]}
+    "final combine" {-from [get_cells {datapath.tree*.stage* datapath.tree*.level*}] -to [get_cells {datapath.tree*.total* datapath.tree*.result*}]}
+    "SRAM reads" {-from [get_cells -quiet -hierarchical *u_macro]}
+    "observation bus input leg" {-from [get_ports obs_in_*]}
+    "observation bus output leg" {-to [get_ports obs_out_*]}
+    "AXI inputs" {-from [get_ports s_axi_*]}
+    "AXI outputs and irq" {-to [get_ports {s_axi_* irq}]}
+}
+puts $out ""
+puts $out [format "%-44s %9s  %s" "named class" "worst ps" "worst path"]
+foreach {label selection} $named {
+    set paths [eval find_timing_paths -path_delay max $selection -group_path_count 1]
+    if {![llength $paths]} {
+        puts $out [format "%-44s %9s  %s" $label "-" "no path"]
+        continue
+    }
+    set path [lindex $paths 0]
+    puts $out [format "%-44s %9.1f  %s" $label [get_property $path slack] \
+        "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"]
+}
+
 puts $out ""
 puts $out "setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, endpoints read $count"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $::env(PATHS_OUT).paths
