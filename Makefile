@@ -294,6 +294,12 @@ signoff-1250:
 	$(call signoff_verdict,moresca_dpd_1250,$(GRADE_ECO_VARIANT))
 	$(MAKE) --no-print-directory own-checks-1250; echo $$? > $(SIGNOFF_LOGS)/own_checks_1250.status
 
+# Layout picture of the grade with its spare cells marked
+.PHONY: picture-1250
+picture-1250:
+	$(PYTHON) flow/eco_picture.py --mark-prefix spare_ $(GRADE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.def \
+		runs/layout_1250.png
+
 own-checks-1250:
 	bash tests/own_checks.sh $(GRADE_ECO_VARIANT) $(GRADE_VIEWS) $(CLIP_SRC) flow/config_1250.mk
 

@@ -1,4 +1,4 @@
-"""Render an ECO's routed DEF to a PNG with the cells that the start DEF lacks marked in red."""
+"""Render an ECO's routed DEF to a PNG with the cells that the start DEF lacks, or cells by name, marked in red."""
 import argparse
 import os
 import re
@@ -36,6 +36,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--mark-um", type=float, default=1.5, help="half width of a mark")
+    parser.add_argument("--mark-prefix", help="mark the cells whose names begin with this, and no others")
     args = parser.parse_args()
 
     start = components(args.start)
@@ -47,7 +48,12 @@ def main():
            if name not in start and not place[0].startswith(("FILLER", "DECAP", "TAPCELL"))}
     changed = {name: place for name, place in final.items()
                if name in start and start[name][0] != place[0] and not place[0].startswith("FILLER")}
-    print(f"eco_picture: {len(new)} new cells, {len(changed)} start cells of another master")
+    if args.mark_prefix:
+        new = {name: place for name, place in final.items() if name.startswith(args.mark_prefix)}
+        changed = {}
+        if not new:
+            raise SystemExit(f"eco_picture: no cell named {args.mark_prefix}*")
+    print(f"eco_picture: {len(new)} cells marked as new, {len(changed)} start cells of another master")
 
     layout = db.Layout()
     layout.read(args.final, load_options(args.final))

@@ -337,8 +337,9 @@ foreach site $sites {
         $inst setLocation [lindex $next_x $row] [expr {[$core yMin] + ($index + $row) * $row_height}]
         $inst setPlacementStatus PLACED
         lset next_x $row [expr {[lindex $next_x $row] + [$master getWidth]}]
-        if {[string match tie_* $suffix]} {
-            set net [odb::dbNet_create $block spare_${group}_$suffix]
+        # A net may not share its name with an instance in the netlist
+        if {[regexp {^tie_(\d+)$} $suffix -> tie_number]} {
+            set net [odb::dbNet_create $block spare_${group}_low_$tie_number]
             [$inst findITerm L] connect $net
             dict set tie_nets $row $net
         }
