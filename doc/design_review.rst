@@ -220,3 +220,88 @@ The checks named above are these. The bench runs are selected with ``+test=`` on
        SS and hold at FF (``tests/check_array.py``)
    * - scan flush
      - shift through each chain on the scan-inserted netlist (``tests/check_scan.py``)
+
+
+1.25 GHz speed grade
+====================
+
+The plan and the sign-off limits of the 1.25 GHz grade went through one review
+of the same kind. It covered the budgets, the limits and the change between
+modes, and whether the grade drops into the row. The port budgets, the bus path
+between abutted instances, the SRAM read, the 10/9 scaling of power and drop
+(about 72 mW and 2.46%), the time the grade needs, the SLVT limit, the update
+bound and the outline were recomputed and agree with the plan. The faults below
+were found, and the plan and limits were fixed. The last column names what
+covers each fault. The results are those of the grade's own runs and are not
+recorded here.
+
+.. list-table:: Faults and fixes of the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The grade had no defined source. ``rtl/`` holds revision 0x01, and
+       revision 0x02 exists only as patches applied to a copy. A grade built
+       from ``rtl/`` reads ID 0x4D440129 and lacks the clipping monitor, while
+       its bench and equivalence pass against that wrong RTL. A retiming change
+       for the grade had nowhere to go without changing release 1.0.
+     - high
+     - The grade is built from the same patched copy as release 1.1
+       (``flow/config_1250.mk`` reads ``build/clip/src``). A change for the
+       grade alone is a further patch on that copy.
+     - * the grade's sign-off bench (``signoff/moresca_dpd_1250.toml`` with
+         ``design_1250.json``), every run of the top-level bench including
+         ``+test=registers`` and ``+test=clipped``, with ID 0x4D440229
+       * equivalence against the grade's own synthesis of the patched sources
+   * - G2
+     - Spare flops with every input tied, clock included, are 50 to 100
+       unclocked registers and 150 to 300 unconstrained endpoints in both modes,
+       which only sign-off finds, hours later. A spare flop could also be
+       stitched into a chain, where its tied clock breaks the shift.
+     - medium
+     - Spare flops are clocked by the ungated ``clk``, so the tree reaches them,
+       and their D, SI and SE are tied. The stitcher skips them by name. Logic
+       spares are dont_touch.
+     - * CI's placement of the grade with the spares in (``make place
+         GRADE=1250`` in ``tests/ci.sh``), which fails on an unconstrained
+         endpoint, and ``signoff run --early`` on that placement
+       * ``tests/check_spares.py``
+       * the scan flush ``tests/check_scan.py`` on the grade
+   * - G3
+     - The 68% utilization gate counted the design's cells only. At 67.5% for
+       the design's cells the spares bring the placed utilization to about
+       68.3%, past the gate.
+     - low
+     - Spares count in utilization, in the Vt mix and in power, and apart only
+       in the cell-count figures. Their threshold is stated.
+     - ``tests/check_floorplan.py`` and ``tests/check_vt_mix.py`` on the grade
+   * - G4
+     - The wildcard port entry of the limits gave ``shift`` 800 ps, looser than
+       the 889 ps that scan shift keeps in the 1.125 GHz grade. A ``scan_out``
+       path of 9.15 ns would pass against 9.2 ns instead of failing against
+       9.111 ns.
+     - low
+     - Separate wildcard entries, 800 ps in ``func`` and 889 ps at every port in
+       ``shift``.
+     - sign-off ``sdc`` and ``slack`` checks in ``shift`` on
+       ``moresca_dpd_1250``
+   * - G5
+     - Nothing held the grade to the row. An outline of 120.204 um by
+       159.72 um passes a die-area maximum of 19,200 um^2 and leaves the east
+       bus pins 1.35 um short of the neighbour's, and the arraying checks were
+       not named for the grade.
+     - low to medium
+     - The die area lies between 19,199 and 19,200 um^2. The grade's LEF size,
+       every pin shape and the supply pins are compared exactly with release
+       1.0's. Both arraying checks are part of the grade's sign-off.
+     - * ``tests/check_pins.py`` in lef mode at sign-off (the grade's LEF
+         against release 1.0's) and in placed mode in CI's floorplan check
+         (against ``tests/release_1.0_pins.csv``)
+       * ``tests/check_array.py`` on the grade (two abutted grade instances
+         flat, bus setup at SS and hold at FF)
+       * ``tests/check_views.py`` (the grade's Liberty against its extraction)

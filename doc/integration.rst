@@ -488,6 +488,29 @@ The Liberty models, the netlist and the SPEF differ from release 1.0's, and the
 chip must time with the views of the release it places. Firmware tells the two
 apart by the revision field of ``ID``.
 
+Choosing a grade
+----------------
+
+Release 2.0 is a second speed grade of revision 0x02, for a 1.25 GS/s DAC. It
+runs ``clk`` at 800 ps and ``axi_clk`` at 1,600 ps, and is otherwise the
+function of release 1.1 cycle for cycle, with the same registers, latency and ID
+(0x4D440229). Its layout is new, but its outline, pins and supply pins are
+release 1.0's, which the grade's sign-off compares exactly with release 1.0's
+abstract. Either grade therefore drops into the same row floorplan, and the
+chip picks the grade by the DAC rate it serves. The eight instances of a row
+share one clock and the observation bus between them, so a row holds one grade.
+
+``make signoff`` writes the grade's views under the same names into the flow's
+``views_1250`` folder, from the variant ``g1250_eco``, and its layout is that
+variant's ``6_final.gds``. The grade's port budgets are tighter in ``func``
+(transmit input 360 ps, DAC output 320 ps and the observation bus 520 ps
+outside, against 400, 356 and 578 ps), so the chip's wiring to the block must
+meet them (specification, section "1.25 GHz speed grade"). In ``shift`` the
+scan ports keep 889 ps in both grades. The grade draws more power, because its
+clock is faster and its logic is mostly LVT, and it carries spare cells for a
+later metal-only change. Their names begin with ``spare_``, and their inputs are
+tied low.
+
 The Liberty models carry port arcs only and are written from the ``func``
 constraints. Shift timing of the scan ports is therefore taken from the netlist
 and the SPEF with ``moresca_dpd_shift.sdc``.

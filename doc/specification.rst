@@ -1037,3 +1037,208 @@ only.
 Each port has a buffer next to its pin. For the constraints, data ports are
 driven by BUFx2_ASAP7_75t_R and the clocks by BUFx4_ASAP7_75t_R, and outputs see
 10 fF.
+
+
+1.25 GHz speed grade
+====================
+
+A second grade of the macro runs at 1.25 GHz and serves a 1.25 GS/s DAC. It
+implements register revision 0x02, the function of release 1.1, cycle for cycle.
+It takes one sample per cycle, keeps the 12-cycle latency from ``tx_*`` to
+``dac_*`` and the update cycles of release 1.1, and its ID register reads
+0x4D440229. Either grade must fit the same row of eight, so the grade keeps
+release 1.0's outline (121.554 um by 157.95 um), its pins (names, edges, layers,
+shapes and offsets) and its supply pins. The macros, the power grid and the
+routing layers are also those of release 1.0. The layout itself is new, placed
+and routed for the faster clock. It is therefore a new base for later metal-only
+changes and carries spare cells.
+
+The grade is built from the same patched copy of the sources as release 1.1.
+``make clip-sources`` applies the patches of release 1.1 to a copy of the frozen
+RTL in ``build/clip/src``, and the grade's synthesis, testbench and equivalence
+all read that copy. The frozen RTL is not edited, and releases 1.0 and 1.1 still
+build unchanged from the same checkout. We take the RTL as it is. If a class of
+path cannot close at placement after the measures described below, a change that
+keeps every cycle at the ports may follow as a further patch on the same copy,
+with the placed path report as its reason. Such a change moves logic across an
+existing register boundary and never adds a stage, because the testbench fixes
+the latency at 12 cycles.
+
+The grade is signed off as ``moresca_dpd_1250`` with its own limits, in which the
+die area lies between 19,199 and 19,200 um^2. Its sign-off includes both arraying
+checks, run on the grade (two abutted grade instances timed flat, and the
+grade's Liberty models at SS, TT and FF against its extracted netlist), and an
+exact comparison of the grade's LEF outline, pin shapes and supply pins with
+release 1.0's.
+
+
+Budgets of the grade
+--------------------
+
+``clk`` has a period of 800 ps and ``axi_clk`` 1,600 ps. The two still come from
+one source, divided 2:1 with rising edges aligned. Setup is checked at SS,
+0.63 V and 100 C and hold also at FF, with the 27 ps setup and 8 ps hold
+uncertainty and the 5% OCV of the 1.125 GHz grade. Each port keeps its share of
+the core period, which is 45% for the transmit input, 40% for the DAC output and
+65% each way for the observation bus, and the AXI ports keep half the AXI
+period. The tester's shift clock is the same 100 MHz for both grades, so in
+``shift`` every port keeps 889 ps. The constraints take the grade's figures from
+``MORESCA_GRADE``.
+
+.. list-table:: Port budgets of the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 30 12 18 30
+
+   * - Interface
+     - Clock
+     - External delay (ps)
+     - Left inside (ps)
+   * - Transmit input (south)
+     - ``clk``
+     - 360
+     - 800 - 360 - 27 = 413
+   * - DAC output (north)
+     - ``clk``
+     - 320
+     - 800 - 320 - 27 = 453
+   * - Observation input (west)
+     - ``clk``
+     - 520
+     - 800 - 520 - 27 = 253
+   * - Observation output (east)
+     - ``clk``
+     - 520
+     - 800 - 520 - 27 = 253
+   * - AXI, ``irq`` (south)
+     - ``axi_clk``
+     - 800
+     - 1600 - 800 - 27 = 773
+   * - Every port, ``shift`` only
+     - both
+     - 889
+     - 10000 - 889 - 27 = 9084
+
+The scan ports keep 889 ps in ``func`` as well and are treated there as in the
+1.125 GHz grade (see "Scan and clock gating" and "Timing budgets").
+
+The observation bus leaves 800 - 520 = 280 ps inside the macro at each end, and
+253 ps once the uncertainty is taken. The pass-through register stays within
+about 20 um of the east pins and the input leg takes the long wire with a
+repeater, as in "Timing budgets". When two grade instances abut, ``obs_out_*`` of
+one drives ``obs_in_*`` of the next with no wire between, and the launching and
+capturing flops are the same cell in two copies of one layout, with equal clock
+insertion. The flat path is then the output leg of one plus the input leg of the
+other, against 800 - 27 = 773 ps, which leaves room when each leg meets its
+253 ps. The first arraying check times this path on two abutted copies of the
+grade's routed netlist, for setup at SS and hold at FF.
+
+Clock insertion must stay at most 350 ps and skew within 80 ps on both clocks at
+every corner, including between ``clk`` and ``axi_clk`` registers that exchange
+data. Paths between the two clocks carry the 25 ps pin offset on top of the
+uncertainty (52 ps for setup and 33 ps for hold), as described in "Clocks and
+crossings".
+
+A read of a capture or Gram SRAM keeps 800 - 218 - 27 = 555 ps before setup.
+The read data is registered next to the macro, so all of it is margin for the
+slower access of a real SS corner. Like every SRAM figure here, this is an
+estimate from the typical-only macro model.
+
+
+Thresholds, fanout and placement
+--------------------------------
+
+Release 1.0 met 889 ps with 6.3 ps to spare at SS (run full_4). Its worst path
+runs from a coefficient register through two fanout buffers, an OA22 and eight
+RVT XOR and XNOR cells into the multiplier's carry-save tree, about 790 ps from
+the launching clock pin to the capturing flop's D. The grade takes 89 ps from the
+period. Less the 6.3 ps that was spare, that path must become about 83 ps faster,
+and we plan for about 90 ps on its class of paths.
+
+The first measure is the threshold. Release 1.0's logic was 3.2% SLVT by count
+(run full_4) and about three quarters RVT (``tests/check_vt_mix.py`` on release
+1.0's final database). The grade maps all logic to LVT in synthesis, where RVT
+and SLVT cells are barred. The flow's repairs may then use SLVT where LVT cannot
+close a path, while RVT stays barred throughout the grade's flow
+(``flow/config_1250.mk``). By our estimate the multiplier array holds roughly a
+third of the cells, so it cannot all go to SLVT. The SLVT share must stay under
+the limit of 35% of cells, and it is measured after every stage of the flow.
+
+The second measure is the fanout of the coefficients. Each coefficient bit feeds
+many partial-product rows through a buffer tree, so the coefficient bank sits
+against the array and the trees of the coefficient bits are built along the rows
+they feed. The third is placement of the product columns along the data flow,
+from the tap delay line to the combine at the north edge.
+
+Faster thresholds shorten the minimum paths as well. Release 1.0's worst hold
+path at FF had 3.4 ps to spare, at the write data of the Gram SRAM (run full_4).
+Hold at FF is repaired with delay cells on the short side of a path and never by
+slowing the launch, which would take time from setup.
+
+
+Spare cells
+-----------
+
+Spare groups stand on a regular grid over the standard-cell area, so that every
+point of that area lies within 20 um of a group. All cells of a group are LVT.
+Every data input is tied low through a tie cell, one for each of the group's two
+rows, and every output is left open. The groups make up 1% to 2% of the placed
+cells.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 30 10
+
+   * - Cell
+     - Count
+   * - SDFHx1 (scan flop)
+     - 1
+   * - NAND2x1
+     - 2
+   * - NOR2x1
+     - 2
+   * - INVx1
+     - 2
+   * - BUFx2
+     - 1
+   * - AOI22x1
+     - 1
+   * - OAI22x1
+     - 1
+   * - XOR2x1
+     - 1
+   * - TIELOx1 (ties)
+     - 2
+
+``flow/spares.tcl`` places the groups after global placement, on free sites that
+it finds by query near each grid point, and marks the logic spares and the tie
+cells dont_touch. Every spare instance name begins with ``spare_``.
+
+The spare flops are clocked by the ungated ``clk``. The clock tree reaches them
+like any other register, they are timed, and an ECO that uses one needs no clock
+work. They are not marked dont_touch, because the tree builder stops at a
+dont_touch register. Their D, SI and SE pins are tied, and the scan stitcher
+skips them by name, so they join no chain. No endpoint is left unconstrained and
+no register unclocked.
+
+Spares count like any other cell in utilization, in the Vt mix and in power. Only
+the cell-count figures list them apart from the design's own cells. Release 1.0
+placed 60.6% of the core (run full_4). Thresholds change no area, but upsizing,
+hold buffers and the spares add to it, and placed utilization, spares included,
+must stay under 68%.
+
+.. grade-spares-figures
+
+
+Power and IR drop
+-----------------
+
+The figures in this section are expectations, scaled from those measured on
+release 1.1. The measured figures are in the README's table for the grade.
+
+Dynamic power scales with the clock, so the workload at TT should draw about 10/9
+of release 1.1's 64.7 mW (run clip_eco_1), about 72 mW, plus the extra leakage of
+the LVT and SLVT cells. With the same grid, the static drop should rise from
+2.21% to about 2.46% on VSS, inside the limit of 3% per rail. SRAM power is
+dynamic as well, so for the drop analysis each fakeram_256x64 draws 3.334 mW and
+the fakeregfile_128x64 4.445 mW, 10/9 of the figures of the 1.125 GHz grade. At
+0.63 V that is about 5.3 mA and 7.1 mA.
