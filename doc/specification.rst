@@ -1240,5 +1240,4 @@ of release 1.1's 64.7 mW (run clip_eco_1), about 72 mW, plus the extra leakage o
 the LVT and SLVT cells. With the same grid, the static drop should rise from
 2.21% to about 2.46% on VSS, inside the limit of 3% per rail. SRAM power is
 dynamic as well, so for the drop analysis each fakeram_256x64 draws 3.334 mW and
-the fakeregfile_128x64 4.445 mW, 10/9 of the figures of the 1.125 GHz grade. At
-0.63 V that is about 5.3 mA and 7.1 mA.
+the fakeregfile_128x64 4.445 mW, 10/9 of the figures of the 1.125 GHz grade.

@@ -63,8 +63,10 @@ if {[sta::worst_slack_cmd max] < [sta::time_ui_sta 5]} {
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
 }
+# The new buffers' nets are estimated here and extracted at sign-off. In a trial of the 1.25 GHz grade, hold
+# repaired to +0.2 ps on the estimates read -4.4 ps at sign-off, so hold is repaired with 8 ps to spare.
 if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin 8
 }
 detailed_placement
 check_placement
