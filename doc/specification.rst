@@ -1163,11 +1163,14 @@ close a path, while RVT stays barred throughout the grade's flow
 third of the cells, so it cannot all go to SLVT. The SLVT share must stay under
 the limit of 35% of cells, and it is measured after every stage of the flow.
 
-The second measure is the fanout of the coefficients. Each coefficient bit feeds
-many partial-product rows through a buffer tree, so the coefficient bank sits
-against the array and the trees of the coefficient bits are built along the rows
-they feed. The third is placement of the product columns along the data flow,
-from the tap delay line to the combine at the north edge.
+The second measure would be the fanout of the coefficients, with the trees of
+the coefficient bits built along the rows they feed, and the third the placement
+of the product columns along the data flow. The threshold was enough. In LVT the
+coefficient fanout into the product rows had 53 ps to spare at placement, and
+what bound the grade there was the final combine of each tree, a ripple of eight
+MAJ cells that missed by 104 ps. Timing repair after the clock tree closed it by
+swapping about 230 of its cells and their neighbours to SLVT, which left 0.9% of
+the cells SLVT (run g1250_1).
 
 Faster thresholds shorten the minimum paths as well. Release 1.0's worst hold
 path at FF had 3.4 ps to spare, at the write data of the Gram SRAM (run full_4).
@@ -1226,7 +1229,12 @@ placed 60.6% of the core (run full_4). Thresholds change no area, but upsizing,
 hold buffers and the spares add to it, and placed utilization, spares included,
 must stay under 68%.
 
-.. grade-spares-figures
+The grid pitch is 15 um, which the share sets, since the 20 um reach alone would
+allow 28 um. In the signed-off build 66 groups of 13 cells (the eleven spares and
+two tie cells) stand on it, and 14 grid points on macros were dropped because
+their neighbours cover them. The 858 spare cells are 1.5% of the 56,357 placed
+cells, and no point of the standard-cell area lies more than 16.8 um from a group
+(run g1250_1).
 
 
 Power and IR drop

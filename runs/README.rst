@@ -158,8 +158,27 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's, LVS clean
      - 8,288 (placed cells)
+   * - `g1250_1.rst`_ run 1 (1.25 GHz grade, no spares, ``g1250_t1``)
+     - 5f87a0d with ``eco/clip/`` patches (revision 0x02)
+     - placement, tree, GDS, ECO, whole sign-off without ``--record``: SIGNOFF FAIL on hold (-4.4 ps at FF)
+     - +12.1 (routed, before the ECO)
+     - 0
+     - -4.4
+     - 0
+     - 0 router markers, DRC and LVS passed
+     - ``-``
+   * - `g1250_1.rst`_ run 2 (release 2.0, ``g1250_eco``)
+     - 5f87a0d with ``eco/clip/`` patches (revision 0x02)
+     - GDS, ECO (hold), whole sign-off: SIGNOFF PASS moresca_dpd_1250: 28 passed; own checks 11 of 13 (clock tree missed, views check fixed and passed)
+     - +22.3
+     - 0
+     - +2.6
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,308 (placed cells, 858 spare)
 
 .. _clip_eco_1.rst: clip_eco_1.rst
+.. _g1250_1.rst: g1250_1.rst
 .. _taps_cells.rst: taps_cells.rst
 .. _eco_2.rst: eco_2.rst
 .. _full_4.rst: full_4.rst

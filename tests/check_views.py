@@ -31,7 +31,8 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 set launch 5000
-create_clock -name port_launch -period 1778
+# The launching clock shares axi_clk's period, so that every port clock divides it
+create_clock -name port_launch -period [get_property [get_clocks axi_clk] period]
 set inputs [all_inputs -no_clocks]
 set_input_delay -max $launch -clock port_launch -add_delay $inputs
 set_input_delay -min [expr {-$launch}] -clock port_launch -add_delay $inputs

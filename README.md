@@ -2,12 +2,24 @@
 
 MORESCA-DPD is a widely-linear digital predistorter with on-chip least-squares adaptation, hardened as one ASAP7
 macro (`moresca_dpd`) for a D-band backhaul transmitter with eight chains. Each instance predistorts one complex
-sample per cycle at 1.125 GHz with a memory polynomial (direct and conjugate terms, orders 1 and 3, two memory taps,
+sample per cycle at 1.125 GHz, or at 1.25 GHz in the second speed grade, with a memory polynomial (direct and conjugate terms, orders 1 and 3, two memory taps,
 and a constant for LO leakage), captures what it sent and what the shared feedback receiver saw, solves the normal
 equations for a new coefficient set with an FP32 LDL^H solver, and swaps the set in on a strobe that all eight
 abutted instances share.
 
-<img src="runs/layout_clip.png" width="300" alt="moresca_dpd release 1.1, routed, with the ECO's cells marked in red">
+<img src="runs/layout_1250.png" width="300" alt="moresca_dpd release 2.0, the 1.25 GHz grade, routed, with its spare cells marked in red">
+
+**Release 2.0, the 1.25 GHz speed grade of revision 0x02, is built and passes sign-off, but it is not signed
+off yet.** It runs `clk` at 800 ps and `axi_clk` at 1,600 ps with release 1.1's function cycle for cycle, from
+the same patched copy of the sources (`make clip-sources`), and keeps release 1.0's outline, pins and supply
+pins, so either grade drops into the row. It is a new base, laid out by `flow/config_1250.mk`, with 66 groups of
+spare cells for later metal-only changes (`doc/specification.rst`, section "1.25 GHz speed grade";
+`runs/g1250_1.rst`). Its sign-off run (variant `g1250_eco`, base built at 1a5b2dc, ECO and sign-off at c332bd7)
+ended `SIGNOFF PASS moresca_dpd_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`, and `tests/own_checks.sh` passed 11 of 13 there. The views check failed on a fault of the check and
+passed once that was fixed. The clock tree check fails: the five SRAM clock pins arrive about 150 ps before the
+registers, so `clk` skew is 177.8 ps at SS against 80 ps (`tb/pending`). Neither `make signoff` from a clean
+checkout with the grade in it nor the grade's `--release` run has been made.
 
 **Release 1.1 is commit bdb431d, register revision 0x02, and it is signed off.** It adds a clipping monitor
 (`STATUS[9]` `clipped`, `IRQ_ENABLE[2]`, ID 0x4D440229 at TAPS = 2; `doc/interface.rst`, Revisions), made as a
@@ -20,16 +32,37 @@ functional ECO on release 1.0's routed database (`runs/clip_eco_1.rst`). In the 
 **Release 1.0 is commit b8e5b49, register revision 0x01, and it stays as it was.** The frozen RTL (5f87a0d) and
 the scripts that build release 1.0 are unchanged, and `make signoff` rebuilds its database and its sign-off
 before the ECO: in run 3 of `runs/clip_eco_1.rst` it ended `SIGNOFF PASS moresca_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` again, with own checks 11 of 11. Its figures are those
-of `runs/full_4.rst`, and `runs/release_1.0.rst` holds its release run. `signoff/pending` is empty and there is
-no `tb/pending`.
+of `runs/full_4.rst`, and `runs/release_1.0.rst` holds its release run. The open items stand in `tb/pending`, the
+one list of them, and `signoff/pending` is gone.
 
-The picture is release 1.1 with the ECO's 77 new cells and its one changed gate marked in red
-(`make picture-clip`): the clip flags and their cones by the datapath's stage 10 at the north edge, the status
-flag, the enable and the read data patches by the register block in the lower half. Under them lies release 1.0:
-the transmit datapath fills the west column, the four capture SRAMs sit in the north-east corner, two by two
-with a 2.16 um gap in each column, and the Gram SRAM below them on the east edge.
+The picture is release 2.0 with its 66 spare groups marked in red (`make picture-1250`, `runs/layout_clip.png`
+shows release 1.1's ECO cells): a 15 um grid over the standard-cell area, with a column of groups in the channel
+between the capture SRAM columns and none on the macros. The floorplan is release 1.0's: the transmit datapath
+fills the west column, the four capture SRAMs sit in the north-east corner, two by two with a 2.16 um gap in
+each column, and the Gram SRAM below them on the east edge.
 
 ## Targets and results
+
+### Release 2.0, the 1.25 GHz grade
+
+Figures are from `runs/g1250_1.rst` (variant `g1250_eco`), its sign-off run of `signoff/moresca_dpd_1250.toml`
+(the `moresca_dpd_1250` rows of `runs/signoff.csv`) and `tests/own_checks.sh` on that variant, with release
+1.1's figures beside them.
+
+| Target | Specification | Measured | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core clock | 800 ps at SS and FF, both modes, extracted, 5% OCV | setup +22.3 ps at SS in `func` (+384.9 ps in `shift`), hold +2.6 ps at FF in both modes; TT +112.9 and +7.6 ps | 889 ps: +6.1 ps, +3.5 ps | `g1250_1` |
+| Function | revision 0x02 cycle for cycle | 11 bench runs pass, `registers` and `clipped` among them (ID 0x4D440229); 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9 (529.85 K^2); equivalence with the grade's synthesis of the patched sources | the same | `g1250_1` |
+| Size | about 50,000 cells | 52,391 cells synthesized, 56,357 placed (55,499 of the design and 858 spare), 8,308 um2 | 52,197, 56,271 | `g1250_1` |
+| Outline and pins | release 1.0's, compared exactly | 121.554 x 157.95 um (19,199.5 um2); LEF size, 238 pins, 260 pin shapes and 24 supply shapes equal to release 1.0's; placed pins equal to release 1.0's placement in CI | the same | `tests/check_pins.py` in `g1250_1`, CI |
+| Utilization | placed under 68%, spares included | 60.7% | 60.6% | `tests/check_floorplan.py` in `g1250_1` |
+| Spare cells | groups within 20 um of every point, 1% to 2% of cells | 66 groups of 13 cells on a 15 um grid, 1.52% of placed cells, worst point 16.8 um from a group; flops on the `clk` tree, in no chain | none | `tests/check_spares.py` in `g1250_1` |
+| SLVT share | at most 35% of cells | 1.2% of cells (0.1% placed, 0.9% after the tree) | 3.2% | `tests/check_vt_mix.py` in `g1250_1` |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | **missed**: `clk` skew 177.8 ps at SS, 127.2 at TT, 98.7 at FF (SRAM clock pins about 150 ps early); `axi_clk` 353.7 ps insertion at SS; registers alone 291 to 327 ps at SS | met | `tests/check_clock_tree.tcl` in `g1250_1`, `tb/pending` |
+| Power, IR drop | 3% per rail | 72.9 mW on the workload at TT (38.7 mW in the five SRAMs, 7.4 mW in the clock, 0.7 mW leakage); static drop 1.98% on VDD and 2.46% on VSS, both worst at the Gram SRAM | 64.7 mW; 1.78% and 2.21% | `g1250_1` |
+| Routing, DRC, LVS, slew | as release 1.0 | no router marker, no judged DRC marker (10,824 in 21 rules that stock blocks break too), LVS clean; worst slew 267.9 ps at SS, clock slew 29.3 ps | the same kind | `g1250_1` |
+| Scan | eight chains, flush, spares in none | 902 or 903 flops on each `clk` chain, 93 on `axi_clk`; 8 of 8 chains flush | 8 of 8 | `tests/check_scan.py` in `g1250_1` |
+| Arraying | two abutted grade instances; Liberty within 10 ps | bus setup +461.1 ps at SS, hold +57.0 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.1 ps | +558.2, +56.9 ps; 1.5 ps | `tests/check_array.py`, `tests/check_views.py` in `g1250_1` |
 
 ### Release 1.1
 
@@ -77,7 +110,11 @@ its whole sign-off run (the `moresca_dpd` rows of `runs/signoff.csv`) and `tests
 
 ## State
 
-Release 1.1 (commit bdb431d) and release 1.0 (commit b8e5b49) are signed off. The RTL is frozen at commit
+Release 1.1 (commit bdb431d) and release 1.0 (commit b8e5b49) are signed off. Release 2.0, the 1.25 GHz grade,
+is built from the same patched copy as release 1.1 with `flow/config_1250.mk`, which includes release 1.0's
+configuration and changes the sources, the period (the constraints take the grade's budgets from
+`MORESCA_GRADE`), the thresholds (LVT synthesis, SLVT only in the flow's repairs, no RVT logic) and the spares
+(`flow/spares.tcl`). The RTL is frozen at commit
 5f87a0d. Revision 0x02 exists only as patches in `eco/clip/` (`rtl.patch` for the RTL, `tb.patch` and
 `taps.patch` for the benches), which `make clip-sources` applies to a copy in `build/clip/src`, and as the ECO
 on release 1.0's routed database: `flow/clip_patch.py` writes the netlist edit from the patched RTL's synthesis
@@ -92,12 +129,13 @@ Open or weak, as found:
   release 1.0 from the RTL to GDS, and `make signoff` then ran in that checkout, keeping those stages by content;
   its release 1.1 part was run again by its own targets after two faults found on the way were fixed
   (`runs/clip_eco_1.rst` lists the commits and the faults).
-* The timing ECO's threshold-voltage swap in place can take the wires off the swapped cell's nets, and when it
-  makes no other change it routes nothing, which left two nets open in a trial of release 1.1
-  (`runs/clip_eco_1.rst`). Release 1.0's ECO swapped nothing, so it is unaffected; the release 1.1 build now
-  fails on any net without a wire (`flow/check_wires.tcl`), and the ECO script itself, a release 1.0 script,
-  was left as it is.
-* Hold at FF is met by 3.5 ps in release 1.1 and 3.4 ps in release 1.0. Flat timing of two abutted
+* Release 2.0 is not signed off. Its clock tree misses the specification's 80 ps skew (SRAM clock pins about
+  150 ps before the registers, `tb/pending`, `runs/g1250_1.rst`), `make signoff` has not yet run from a clean
+  checkout with all three releases in it, and the grade's `--release` run has not been made.
+* The timing ECO now routes every net left without a wire after repair, so a threshold swap in place can no
+  longer leave a net open, and it repairs hold with 8 ps to spare. On release 1.0's and release 1.1's routed
+  databases the changed script wrote databases identical to the released ones (`runs/g1250_1.rst`).
+* Hold at FF is met by 2.6 ps in release 2.0, 3.5 ps in release 1.1 and 3.4 ps in release 1.0. Flat timing of two abutted
   instances costs nothing inside an instance (`tests/check_array.py`), so a row keeps that margin; it is small,
   and it rests on the SRAM's typical-only model.
 * The SRAMs have typical-only timing and no power views of their own, so their paths, the power and the drop
@@ -111,14 +149,15 @@ Each was seen to fail on a bad input.
 
 ## Hand-off
 
-`make signoff` writes the views of release 1.0 from the variant `base_eco` into `build/flow/views`, and those of
-release 1.1 from the variant `clip_eco` into `build/flow/views_clip`, under the same names; `make views
+`make signoff` writes the views of release 1.0 from the variant `base_eco` into `build/flow/views`, those of
+release 1.1 from the variant `clip_eco` into `build/flow/views_clip`, and those of release 2.0 from the variant
+`g1250_eco` into `build/flow/views_1250`, under the same names; `make views
 VARIANT=... VIEWS_DIR=...` writes the views of any variant. Release 1.1 keeps release 1.0's LEF pins and
 outline, which its frozen table holds. Each view was checked in the runs named.
 
 | View | File | Built by | Checked by |
 |---|---|---|---|
-| Layout | `build/flow/results/asap7/moresca_dpd/clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `clip_eco_1` and `full_4` |
+| Layout | `build/flow/results/asap7/moresca_dpd/g1250_eco/6_final.gds` (2.0), `clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `g1250_1`, `clip_eco_1` and `full_4` |
 | Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `clip_eco_1` and `full_4` |
 | Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (limit 10 ps) in `clip_eco_1` and `full_4` |
 | Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `clip_eco_1` and `full_4` |
@@ -137,7 +176,7 @@ outline, which its frozen table holds. Each view was checked in the runs named.
 | `model/` | bit-exact Python reference model and the closed-loop demonstration |
 | `tests/` | expected-data generator and generated cases (`tests/cases/`), own checks, the CI script |
 | `flow/` | constraints, ORFS design configuration, floorplan, grid, hook and ECO scripts, view scripts |
-| `eco/` | release 1.1's patches to the RTL and the benches, and its design file for the sign-off |
+| `eco/` | release 1.1's patches to the RTL and the benches, and its design file for the sign-off (release 2.0 builds from the same patched copy; its design file is `design_1250.json`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -152,12 +191,14 @@ module (`$PYTHON_EXE`) and Python 3 with numpy.
 
 The test command is `make ci`. It runs `signoff run signoff/moresca_dpd.toml --only
 lock,design,bench,mutants,coverage`, release 1.1's patched RTL and bench (`make clip-sources`, then `signoff run
-signoff/moresca_dpd_clip.toml --only design,bench`), the flow through placement (`make place`, which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), and then
-side by side `signoff run --early` on the placed database, the floorplan check and the scan arcs and flush on the
-placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
+signoff/moresca_dpd_clip.toml --only design,bench`), the flow of the newest base, the 1.25 GHz grade with its
+spares, through placement (`make place GRADE=1250`, which fails on an unconstrained endpoint, a constraint that
+matches nothing, an illegal macro or an unconnected supply), and then side by side `signoff run --early` with the
+grade's configuration on the placed database, the floorplan check with the pin comparison against release 1.0,
+the spare check and the scan arcs and flush on the placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
 places as its own variant `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line
-of passed and failed checks; a clean-clone run of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
+of passed and failed checks; a clean-clone run of commit 2ed68c5 with the grade passed 11 of 11 in 18 minutes
+(1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
 of CI; `make signoff` runs them (no single run from an empty build folder; its parts took 1 h 39 min for release 1.0's GDS, 12 min for release 1.0's ECO, 57 min for release 1.1's build beside release 1.0's checks and 38 min for release 1.1's checks on eight threads, `runs/clip_eco_1.rst`).
 
@@ -165,9 +206,12 @@ of CI; `make signoff` runs them (no single run from an empty build folder; its p
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant); a stage is kept while the content of its inputs is unchanged |
 | `make eco` | the ECO on the routed database, as the variant `NAME_eco` with its own GDS |
-| `make signoff` | both releases: GDS, ECO, views, the whole `signoff run --record` and `tests/own_checks.sh` of release 1.0, then release 1.1's ECO, views, sign-off, own checks and `tests/check_clip_mutants.py`; it fails unless both verdicts are SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`) |
+| `make signoff` | all three releases in four phases: release 1.0's and the grade's bases side by side, both ECOs, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1 and 2.0; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). Not yet run from a clean checkout in this form |
 | `make clip-sources`, `clip-synth`, `clip-eco` | release 1.1's patched copy, its synthesis, and the ECO on release 1.0's database (variants `clip` and `clip_eco`) |
 | `make views` | hand-off views in `build/flow/views` |
+| `make grade-gds`, `grade-eco`, `build-1250`, `signoff-1250`, `own-checks-1250` | release 2.0: the grade's base (`GRADE=1250`, variant `g1250`, seven threads), its ECO (`g1250_eco`), views in `build/flow/views_1250`, sign-off and own checks |
+| `make path-classes`, `make vt-stages` | worst setup paths by class and the threshold mix of a variant's stage databases |
+| `make picture-1250` | `runs/layout_1250.png`, the grade with its spare cells marked |
 | `make early`, `make check-floorplan`, `make scan-check` | early sign-off, floorplan check and scan checks of the placed database |
 | `make picture`, `make picture-routed`, `make picture-clip` | `runs/layout_place.png`, `runs/layout_routed.png`, `runs/layout_clip.png` |
 | `python3 tests/make_cases.py` | regenerates `tests/cases/` from the model |
