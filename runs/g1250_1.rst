@@ -252,11 +252,14 @@ Own checks (``tests/own_checks.sh g1250_eco``): 11 passed, 2 failed.
   353.7 ps at SS (limit 350 ps). The five SRAM clock pins arrive at 149 to 179 ps at SS, the registers at 291
   to 327 ps. ``flow/sram_clocks.tcl`` hangs each SRAM on a buffer fed by the net that feeds the nearest leaf of
   the register tree. In release 1.0 that was a leaf net such as ``clknet_5_31_0_clk_regs``; in both grade runs
-  the log reads ``fed from clk`` and ``fed from clknet_0_clk``, the root. The grade's tree carries no
-  ``_regs`` level, which the script's leaf search assumed. Sign-off's own clock checks (port registers within
+  the log reads ``fed from clk`` and ``fed from clknet_0_clk``, the root. Both trees have the same shape: the
+  tree builder puts the three clock gates on a short tree of their own under the root (``Clock net "clk" for
+  macros has 3 sinks``) and the registers on ``clk_regs``. The script's leaf search takes any net with a load
+  other than a clock buffer as a leaf, so the clock gates' net counts, and in the grade's placement its buffer
+  lies nearest the SRAMs. Sign-off's own clock checks (port registers within
   40 ps of the mean, clock slew) and every timing check pass with these arrivals, but the specification's
-  80 ps does not. It stands in ``tb/pending``. The fix is a leaf search that takes only the buffers that drive
-  registers, and a new tree from the clock tree stage on.
+  80 ps does not. It stands in ``tb/pending``. The fix is a leaf search that skips the clock gates' net and takes
+  only buffers that drive registers, then a new tree from the clock tree stage on.
 
 Not done in this record
 =======================
