@@ -271,4 +271,5 @@ Not done in this record
   phase 3 release 1.1's ECO router beside release 1.0's sign-off and the mutant check.
 * ``signoff run signoff/moresca_dpd_1250.toml --release`` has not run.
 * CI with the grade: a clean-clone run of 2ed68c5 passed 11 of 11 in 18 min 11 s (1,091 s), beside a
-  detailed route, an ECO and a sign-off run.
+  detailed route, an ECO and a sign-off run, and one of eb74832 passed 11 of 11 in 14 min 30 s (870 s) on an
+  idle machine.

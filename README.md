@@ -197,8 +197,8 @@ matches nothing, an illegal macro or an unconnected supply), and then side by si
 grade's configuration on the placed database, the floorplan check with the pin comparison against release 1.0,
 the spare check and the scan arcs and flush on the placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
 places as its own variant `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line
-of passed and failed checks; a clean-clone run of commit 2ed68c5 with the grade passed 11 of 11 in 18 minutes
-(1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
+of passed and failed checks; a clean-clone run of commit eb74832 with the grade passed 11 of 11 in 14.5 minutes
+(870 s, idle machine), one of 2ed68c5 in 18 minutes (1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
 of CI; `make signoff` runs them (no single run from an empty build folder; its parts took 1 h 39 min for release 1.0's GDS, 12 min for release 1.0's ECO, 57 min for release 1.1's build beside release 1.0's checks and 38 min for release 1.1's checks on eight threads, `runs/clip_eco_1.rst`).
 
