@@ -1,6 +1,9 @@
 # SRAM clock pins onto the register tree
 # Each macro gets a buffer of its own beside its clock pins, driven by the net that feeds the nearest leaf
 # buffer of its clock's tree, so it arrives with the registers and stays behind the same clock gate.
+# A leaf is a net that clocks a register. Nets whose only sinks besides tree buffers are clock gates are
+# not leaves: the tree builder puts the gates on a short tree of their own under the root (its macro tree),
+# which arrives well before the registers.
 set block [ord::get_db_block]
 if {![info exists ::sram_clock_pins] || [llength $::sram_clock_pins] == 0} {
     utl::error FLW 921 "No SRAM clock pins were recorded before the tree was built"
@@ -22,7 +25,7 @@ proc tree_leaves {net} {
                         lappend queue [$output getNet]
                     }
                 }
-            } else {
+            } elseif {![string match ICG* [[$inst getMaster] getName]]} {
                 set leaf 1
             }
         }
