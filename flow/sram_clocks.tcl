@@ -3,7 +3,8 @@
 # buffer of its clock's tree, so it arrives with the registers and stays behind the same clock gate.
 # A leaf is a net that clocks a register. Nets whose only sinks besides tree buffers are clock gates are
 # not leaves: the tree builder puts the gates on a short tree of their own under the root (its macro tree),
-# which arrives well before the registers.
+# which arrives well before the registers. The builder's delay buffers (delaybuf_*), which it sets into the
+# trees to balance them against each other, are tree buffers, so the register tree behind them is searched.
 set block [ord::get_db_block]
 if {![info exists ::sram_clock_pins] || [llength $::sram_clock_pins] == 0} {
     utl::error FLW 921 "No SRAM clock pins were recorded before the tree was built"
@@ -19,7 +20,7 @@ proc tree_leaves {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && [string match clk* [$inst getName]]} {
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && [regexp {^(clk|delaybuf)} [$inst getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
