@@ -684,7 +684,11 @@ together:
 * The SRAM clock pins are taken off before the tree is built, because the tree
   builder would put the macros on a short tree of their own. Afterwards each macro
   gets a BUFx12 beside its clock pins, fed by the net that feeds the nearest leaf
-  buffer, so the macro arrives with the registers around it.
+  buffer, so the macro arrives with the registers around it. A leaf is a net that
+  clocks a register: the search walks down through the tree builder's buffers,
+  its delay buffers included, and a net whose only other loads are clock gates is
+  no leaf, since it lies one buffer below the root and arrives well before the
+  registers.
 * The AXI tree has under a hundred sinks and comes out about 150 ps shorter than
   the core tree. BUFx4 stages are added at its root until its mean register
   arrival is within 15 ps of the core tree's (eight stages in the first runs).
