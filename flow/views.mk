@@ -58,7 +58,7 @@ $(VIEWS_DIR)/moresca_dpd_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) flow/moresca_dpd.sdc f
 
 # Checks
 check-views: views
-	$(PYTHON) tests/check_views.py --views $(VIEWS_DIR)
+	$(PYTHON) tests/check_views.py --views $(VIEWS_DIR) $(if $(VIEWS_WORK),--work $(VIEWS_WORK))
 
 check-vt-mix:
 	openroad -python -exit -no_splash tests/check_vt_mix.py $(VIEWS_DB)

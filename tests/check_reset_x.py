@@ -20,7 +20,12 @@ def main():
                         help="check from cycle 0, before reset has acted (shows that the check fails)")
     parser.add_argument("--sources", type=Path, default=ROOT,
                         help="folder with rtl/ and tb/ (a patched copy for an ECO)")
+    parser.add_argument("--work", type=Path, help="folder for generated files, emptied first (default "
+                        "build/xcheck); checks that run side by side need folders of their own")
     arguments = parser.parse_args()
+    global BUILD
+    if arguments.work:
+        BUILD = arguments.work.resolve()
 
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:

@@ -648,7 +648,12 @@ def main():
     parser.add_argument("--mutate", choices=("swap", "cut", "scan-enable"),
                         help="check a copy with one fault put in (the check must fail)")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--work", type=Path, help="folder for generated files (default build/scan/flush); "
+                        "checks that run side by side need folders of their own")
     arguments = parser.parse_args()
+    global BUILD
+    if arguments.work:
+        BUILD = arguments.work.resolve()
 
     if shutil.which("verilator") is None:
         print("FAIL verilator not found")

@@ -73,7 +73,12 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--sources", type=Path, default=ROOT,
                         help="folder with rtl/ and tb/ (a patched copy for an ECO)")
+    parser.add_argument("--work", type=Path, help="folder for generated files (default build/taps); "
+                        "checks that run side by side need folders of their own")
     arguments = parser.parse_args()
+    global BUILD
+    if arguments.work:
+        BUILD = arguments.work.resolve()
 
     if shutil.which("verilator") is None:
         print("FAIL verilator not found")

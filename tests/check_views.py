@@ -190,7 +190,12 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--model-corner", help="read this corner's model at every corner")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="ps")
+    parser.add_argument("--work", type=Path, help="folder for generated files (default build/views/check_views); "
+                        "checks that run side by side need folders of their own")
     args = parser.parse_args()
+    global WORK
+    if args.work:
+        WORK = args.work.resolve()
     args.netlist = args.netlist or args.views / "moresca_dpd.v"
     args.spef = args.spef or args.views / "moresca_dpd.spef"
     args.sdc = args.sdc or args.views / "moresca_dpd.sdc"

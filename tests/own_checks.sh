@@ -15,7 +15,9 @@ if [ -n "$grade" ]; then
 fi
 results=build/flow/results/asap7/moresca_dpd/$variant
 logs=build/own_checks/$variant
-mkdir -p "$logs"
+# Generated files go to a folder of each variant, since make signoff runs two variants' own checks side by side
+work=build/own_checks/$variant/work
+mkdir -p "$logs" "$work"
 export TMPDIR=/tmp
 
 source tests/tally.sh
@@ -40,17 +42,17 @@ done
 run floorplan openroad -python -exit -no_splash tests/check_floorplan.py "$config" "$results/6_final.odb" \
     --synth "$results/1_synth.odb"
 run scan_arcs python3 tests/check_scan_arcs.py "$results/6_final.v"
-run scan_flush python3 tests/check_scan.py "$results/6_final.v"
+run scan_flush python3 tests/check_scan.py "$results/6_final.v" --work "$work/scan_flush"
 run supply_shorts openroad -python -exit -no_splash tests/check_supply_shorts.py "$results/6_final.odb"
 # The grid must be right as the flow draws it, before any ECO
 routed=build/flow/results/asap7/moresca_dpd/${variant%_eco}/6_final.odb
 run supply_shorts_routed openroad -python -exit -no_splash tests/check_supply_shorts.py "$routed"
 run vt_mix openroad -python -exit -no_splash tests/check_vt_mix.py "$results/6_final.odb"
 run clock_tree tclsh tests/check_clock_tree.tcl -db "$results/6_final.odb" -spef "$results/6_final.spef"
-run views make --no-print-directory check-views VARIANT="$variant" VIEWS_DIR="$views"
+run views make --no-print-directory check-views VARIANT="$variant" VIEWS_DIR="$views" VIEWS_WORK="$work/views"
 run array python3 tests/check_array.py --results "$results"
-run reset_x python3 tests/check_reset_x.py --sources "$sources"
-run taps python3 tests/check_taps.py --sources "$sources"
+run reset_x python3 tests/check_reset_x.py --sources "$sources" --work "$work/reset_x"
+run taps python3 tests/check_taps.py --sources "$sources" --work "$work/taps"
 if [ -n "$grade" ]; then
     run spares openroad -python -exit -no_splash tests/check_spares.py "$results/6_final.odb"
     run pins_lef python3 tests/check_pins.py lef "$views/moresca_dpd.lef" build/flow/views/moresca_dpd.lef
