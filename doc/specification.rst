@@ -1236,9 +1236,9 @@ must stay under 68%.
 The grid pitch is 15 um, which the share sets, since the 20 um reach alone would
 allow 28 um. In the signed-off build 66 groups of 13 cells (the eleven spares and
 two tie cells) stand on it, and 14 grid points on macros were dropped because
-their neighbours cover them. The 858 spare cells are 1.5% of the 56,357 placed
+their neighbours cover them. The 858 spare cells are 1.5% of the 56,669 placed
 cells, and no point of the standard-cell area lies more than 16.8 um from a group
-(run g1250_1).
+(run g1250_2).
 
 
 Power and IR drop

@@ -176,9 +176,28 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's, LVS clean
      - 8,308 (placed cells, 858 spare)
+   * - `g1250_2.rst`_ trial (1.25 GHz grade, fixed SRAM clock hook, ``g1250``)
+     - 5f87a0d with ``eco/clip/`` patches (revision 0x02)
+     - clock tree and global route from run 2's placement of ``g1250_1.rst``: clock tree check PASS with placement parasitics (``clk`` skew 63.1 ps at SS)
+     - +7.7 (flow's repair after the tree)
+     - ``-``
+     - ``-``
+     - 0
+     - ``-``
+     - ``-``
+   * - `g1250_2.rst`_ full build (all three releases, ``make signoff`` from a clean checkout of 3aac2fa)
+     - 5f87a0d; revision 0x02 from ``eco/clip/`` patches for releases 1.1 and 2.0
+     - every stage of all three: SIGNOFF PASS for ``moresca_dpd`` (27 passed), ``moresca_dpd_clip`` (28) and ``moresca_dpd_1250`` (27); own checks 11 of 11 and 13 of 13 for releases 1.0 and 2.0, release 1.1's 9 of 11 (two checks on folders shared with the grade's), then 11 of 11 after the fix of aad6f21; target status 1
+     - +22.7 (grade); release 1.0 +6.3, release 1.1 +6.1
+     - 0
+     - +1.5 (grade); +3.4, +3.5
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,331 (grade's placed cells, 858 spare)
 
 .. _clip_eco_1.rst: clip_eco_1.rst
 .. _g1250_1.rst: g1250_1.rst
+.. _g1250_2.rst: g1250_2.rst
 .. _taps_cells.rst: taps_cells.rst
 .. _eco_2.rst: eco_2.rst
 .. _full_4.rst: full_4.rst

@@ -273,3 +273,11 @@ Not done in this record
 * CI with the grade: a clean-clone run of 2ed68c5 passed 11 of 11 in 18 min 11 s (1,091 s), beside a
   detailed route, an ECO and a sign-off run, and one of eb74832 passed 11 of 11 in 14 min 30 s (870 s) on an
   idle machine.
+
+Later
+=====
+
+``g1250_2.rst`` follows this record. Its trace of the grade's tree found a second fault of the leaf search, which
+the diagnosis above does not name: the search walked only buffers named ``clk*`` and stopped at the tree
+builder's delay buffer ``delaybuf_1_clk`` above the register tree, so it never reached a register leaf. Both
+faults were fixed, and the grade built again from a clean checkout met the clock tree limits.

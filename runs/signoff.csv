@@ -28,21 +28,21 @@ moresca_dpd_1250,bench_latency_cycles,12
 moresca_dpd_1250,bench_transmit_from_ns,186
 moresca_dpd_1250,bench_transmit_to_ns,41048
 moresca_dpd_1250,bench_update_cycles,42918
-moresca_dpd_1250,cell_area_um2,8308.06
+moresca_dpd_1250,cell_area_um2,8330.91
 moresca_dpd_1250,core_area_um2,18898.8
 moresca_dpd_1250,die_area_um2,19199.5
 moresca_dpd_1250,excepted_endpoints,15
 moresca_dpd_1250,exceptions,4
-moresca_dpd_1250,hold_slack_ns,0.002572
+moresca_dpd_1250,hold_slack_ns,0.001512
 moresca_dpd_1250,max_delays_ns,0.8
 moresca_dpd_1250,period_ns,0.8
-moresca_dpd_1250,power_mw,72.8524
+moresca_dpd_1250,power_mw,72.8775
 moresca_dpd_1250,samples_per_cycle,1
-moresca_dpd_1250,setup_slack_ns,0.02229
+moresca_dpd_1250,setup_slack_ns,0.022678
 moresca_dpd_1250,synth_cells,52391
 moresca_dpd_1250,timed_endpoints,26589
 moresca_dpd_1250,update_cycles_per_coefficient_squared,529.852
-moresca_dpd_1250,wire_length_um,366920
+moresca_dpd_1250,wire_length_um,366530
 moresca_dpd_clip,bench_coefficients,9
 moresca_dpd_clip,bench_dac_cycles,16384
 moresca_dpd_clip,bench_dac_samples,16384

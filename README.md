@@ -9,17 +9,20 @@ abutted instances share.
 
 <img src="runs/layout_1250.png" width="300" alt="moresca_dpd release 2.0, the 1.25 GHz grade, routed, with its spare cells marked in red">
 
-**Release 2.0, the 1.25 GHz speed grade of revision 0x02, is built and passes sign-off, but it is not signed
-off yet.** It runs `clk` at 800 ps and `axi_clk` at 1,600 ps with release 1.1's function cycle for cycle, from
-the same patched copy of the sources (`make clip-sources`), and keeps release 1.0's outline, pins and supply
-pins, so either grade drops into the row. It is a new base, laid out by `flow/config_1250.mk`, with 66 groups of
-spare cells for later metal-only changes (`doc/specification.rst`, section "1.25 GHz speed grade";
-`runs/g1250_1.rst`). Its sign-off run (variant `g1250_eco`, base built at 1a5b2dc, ECO and sign-off at c332bd7)
-ended `SIGNOFF PASS moresca_dpd_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`, and `tests/own_checks.sh` passed 11 of 13 there. The views check failed on a fault of the check and
-passed once that was fixed. The clock tree check fails: the five SRAM clock pins arrive about 150 ps before the
-registers, so `clk` skew is 177.8 ps at SS against 80 ps (`tb/pending`). Neither `make signoff` from a clean
-checkout with the grade in it nor the grade's `--release` run has been made.
+**Release 2.0, the 1.25 GHz speed grade of revision 0x02, passes sign-off and every own check from a clean
+build, but the single `make signoff` run of that build ended with a failed step.** It runs `clk` at 800 ps and
+`axi_clk` at 1,600 ps with release 1.1's function cycle for cycle, from the same patched copy of the sources
+(`make clip-sources`), and keeps release 1.0's outline, pins and supply pins, so either grade drops into the row.
+It is a new base, laid out by `flow/config_1250.mk`, with 66 groups of spare cells for later metal-only changes
+(`doc/specification.rst`, section "1.25 GHz speed grade"; `runs/g1250_1.rst`, `runs/g1250_2.rst`). In
+`make signoff` from a clean checkout of 3aac2fa with an empty build folder (`runs/g1250_2.rst`, 3 h 42 min), its
+sign-off run (variant `g1250_eco`) ended `SIGNOFF PASS moresca_dpd_1250: 27 passed; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record`, releases 1.0 and 1.1 ended SIGNOFF PASS beside it with their rows of
+`runs/signoff.csv` unchanged, and `tests/own_checks.sh` passed 13 of 13 on the grade, its clock tree included
+(`clk` skew 57.6 ps at SS). The target itself ended with status 1: release 1.1's own checks, run side by side with
+the grade's, failed the scan flush and the views check on generated files that the two runs shared. With each
+variant's files in a folder of its own (aad6f21), both own check runs passed again side by side on that build,
+11 of 11 and 13 of 13. A clean `make signoff` with that fix has not been run.
 
 **Release 1.1 is commit bdb431d, register revision 0x02, and it is signed off.** It adds a clipping monitor
 (`STATUS[9]` `clipped`, `IRQ_ENABLE[2]`, ID 0x4D440229 at TAPS = 2; `doc/interface.rst`, Revisions), made as a
@@ -45,24 +48,25 @@ each column, and the Gram SRAM below them on the east edge.
 
 ### Release 2.0, the 1.25 GHz grade
 
-Figures are from `runs/g1250_1.rst` (variant `g1250_eco`), its sign-off run of `signoff/moresca_dpd_1250.toml`
-(the `moresca_dpd_1250` rows of `runs/signoff.csv`) and `tests/own_checks.sh` on that variant, with release
-1.1's figures beside them.
+Figures are from `make signoff` in `runs/g1250_2.rst` (variant `g1250_eco`, clean checkout of 3aac2fa): its
+sign-off run of `signoff/moresca_dpd_1250.toml` (the `moresca_dpd_1250` rows of `runs/signoff.csv`) and
+`tests/own_checks.sh` on that variant, run again side by side with release 1.1's after the fix of aad6f21. Release
+1.1's figures stand beside them; `runs/g1250_1.rst` holds the grade's earlier build, whose clock tree missed.
 
 | Target | Specification | Measured | Release 1.1 | Run |
 |---|---|---|---|---|
-| Core clock | 800 ps at SS and FF, both modes, extracted, 5% OCV | setup +22.3 ps at SS in `func` (+384.9 ps in `shift`), hold +2.6 ps at FF in both modes; TT +112.9 and +7.6 ps | 889 ps: +6.1 ps, +3.5 ps | `g1250_1` |
-| Function | revision 0x02 cycle for cycle | 11 bench runs pass, `registers` and `clipped` among them (ID 0x4D440229); 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9 (529.85 K^2); equivalence with the grade's synthesis of the patched sources | the same | `g1250_1` |
-| Size | about 50,000 cells | 52,391 cells synthesized, 56,357 placed (55,499 of the design and 858 spare), 8,308 um2 | 52,197, 56,271 | `g1250_1` |
-| Outline and pins | release 1.0's, compared exactly | 121.554 x 157.95 um (19,199.5 um2); LEF size, 238 pins, 260 pin shapes and 24 supply shapes equal to release 1.0's; placed pins equal to release 1.0's placement in CI | the same | `tests/check_pins.py` in `g1250_1`, CI |
-| Utilization | placed under 68%, spares included | 60.7% | 60.6% | `tests/check_floorplan.py` in `g1250_1` |
-| Spare cells | groups within 20 um of every point, 1% to 2% of cells | 66 groups of 13 cells on a 15 um grid, 1.52% of placed cells, worst point 16.8 um from a group; flops on the `clk` tree, in no chain | none | `tests/check_spares.py` in `g1250_1` |
-| SLVT share | at most 35% of cells | 1.2% of cells (0.1% placed, 0.9% after the tree) | 3.2% | `tests/check_vt_mix.py` in `g1250_1` |
-| Clock insertion and skew | 350 ps, 80 ps, every corner | **missed**: `clk` skew 177.8 ps at SS, 127.2 at TT, 98.7 at FF (SRAM clock pins about 150 ps early); `axi_clk` 353.7 ps insertion at SS; registers alone 291 to 327 ps at SS | met | `tests/check_clock_tree.tcl` in `g1250_1`, `tb/pending` |
-| Power, IR drop | 3% per rail | 72.9 mW on the workload at TT (38.7 mW in the five SRAMs, 7.4 mW in the clock, 0.7 mW leakage); static drop 1.98% on VDD and 2.46% on VSS, both worst at the Gram SRAM | 64.7 mW; 1.78% and 2.21% | `g1250_1` |
-| Routing, DRC, LVS, slew | as release 1.0 | no router marker, no judged DRC marker (10,824 in 21 rules that stock blocks break too), LVS clean; worst slew 267.9 ps at SS, clock slew 29.3 ps | the same kind | `g1250_1` |
-| Scan | eight chains, flush, spares in none | 902 or 903 flops on each `clk` chain, 93 on `axi_clk`; 8 of 8 chains flush | 8 of 8 | `tests/check_scan.py` in `g1250_1` |
-| Arraying | two abutted grade instances; Liberty within 10 ps | bus setup +461.1 ps at SS, hold +57.0 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.1 ps | +558.2, +56.9 ps; 1.5 ps | `tests/check_array.py`, `tests/check_views.py` in `g1250_1` |
+| Core clock | 800 ps at SS and FF, both modes, extracted, 5% OCV | setup +22.7 ps at SS in `func` (+461.9 ps in `shift`), hold +1.5 ps at FF in both modes; TT +114.0 and +9.1 ps | 889 ps: +6.1 ps, +3.5 ps | `g1250_2` |
+| Function | revision 0x02 cycle for cycle | 11 bench runs pass, `registers` and `clipped` among them (ID 0x4D440229); 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9 (529.85 K^2); equivalence with the grade's synthesis of the patched sources | the same | `g1250_2` |
+| Size | about 50,000 cells | 52,391 cells synthesized, 56,669 placed (55,811 of the design and 858 spare), 8,331 um2 | 52,197, 56,271 | `g1250_2` |
+| Outline and pins | release 1.0's, compared exactly | 121.554 x 157.95 um (19,199.5 um2); LEF size, 238 pins, 260 pin shapes and 24 supply shapes equal to release 1.0's; placed pins equal to release 1.0's placement in CI | the same | `tests/check_pins.py` in `g1250_2`, CI |
+| Utilization | placed under 68%, spares included | 60.9% | 60.6% | `tests/check_floorplan.py` in `g1250_2` |
+| Spare cells | groups within 20 um of every point, 1% to 2% of cells | 66 groups of 13 cells on a 15 um grid, 1.51% of placed cells, worst point 16.8 um from a group; flops on the `clk` tree, in no chain | none | `tests/check_spares.py` in `g1250_2` |
+| SLVT share | at most 35% of cells | 1.1% of cells (0.1% placed, 0.9% after the tree) | 3.2% | `tests/check_vt_mix.py`, `make vt-stages` in `g1250_2` |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 297.8 ps and 57.6 ps, TT 221.4 and 45.2 ps, FF 178.5 and 37.4 ps; `axi_clk` 280.8 ps at SS, within 6.7 ps; 41.0 ps between `clk` and `axi_clk` registers that exchange data at SS | met | `tests/check_clock_tree.tcl` in `g1250_2` |
+| Power, IR drop | 3% per rail | 72.9 mW on the workload at TT (38.7 mW in the five SRAMs, 7.4 mW in the clock, 0.7 mW leakage); static drop 1.98% on VDD and 2.46% on VSS, both worst at the Gram SRAM | 64.7 mW; 1.78% and 2.21% | `g1250_2` |
+| Routing, DRC, LVS, slew | as release 1.0 | no router marker, no judged DRC marker (10,834 in 21 rules that stock blocks break too), LVS clean (0 of 55,838 nets open); worst slew 286.7 ps at SS | the same kind | `g1250_2` |
+| Scan | eight chains, flush, spares in none | 902 or 903 flops on each `clk` chain, 93 on `axi_clk`; 8 of 8 chains flush; 66 spare flops in none | 8 of 8 | `tests/check_scan.py`, `tests/check_floorplan.py` in `g1250_2` |
+| Arraying | two abutted grade instances; Liberty within 10 ps | bus setup +447.5 ps at SS, hold +61.0 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.1 ps | +558.2, +56.9 ps; 1.5 ps | `tests/check_array.py`, `tests/check_views.py` in `g1250_2` |
 
 ### Release 1.1
 
@@ -129,13 +133,21 @@ Open or weak, as found:
   release 1.0 from the RTL to GDS, and `make signoff` then ran in that checkout, keeping those stages by content;
   its release 1.1 part was run again by its own targets after two faults found on the way were fixed
   (`runs/clip_eco_1.rst` lists the commits and the faults).
-* Release 2.0 is not signed off. Its clock tree misses the specification's 80 ps skew (SRAM clock pins about
-  150 ps before the registers, `tb/pending`, `runs/g1250_1.rst`), `make signoff` has not yet run from a clean
-  checkout with all three releases in it, and the grade's `--release` run has not been made.
+* Release 2.0's `make signoff` from a clean checkout (3aac2fa) ended with status 1: every verdict SIGNOFF PASS
+  and every own check of releases 1.0 and 2.0 passed, but release 1.1's own checks failed the scan flush and the
+  views check, since phase 4 runs two variants' own checks side by side and four checks wrote to shared folders.
+  The fix (aad6f21) gives each variant its own folders, and both own check runs then passed side by side on that
+  build; one clean `make signoff` with the fix, which would end with status 0, has not been run
+  (`runs/g1250_2.rst`).
+* The grade's earlier build missed the clock skew (SRAM clock pins about 150 ps before the registers,
+  `runs/g1250_1.rst`). The SRAM clock hook's leaf search stopped at the tree builder's delay buffer and counted
+  the clock gates' net as a leaf; with both fixed (3aac2fa) the grade's skew is 57.6 ps at SS, and release 1.0's
+  tree chooses the same leaves as before, its sign-off rows unchanged (`runs/g1250_2.rst`).
 * The timing ECO now routes every net left without a wire after repair, so a threshold swap in place can no
   longer leave a net open, and it repairs hold with 8 ps to spare. On release 1.0's and release 1.1's routed
   databases the changed script wrote databases identical to the released ones (`runs/g1250_1.rst`).
-* Hold at FF is met by 2.6 ps in release 2.0, 3.5 ps in release 1.1 and 3.4 ps in release 1.0. Flat timing of two abutted
+* Hold at FF is met by 1.5 ps in release 2.0 (`regs.irq_level` to `axi_bridge.irq`, a `clk` to `axi_clk` path
+  that carries the 33 ps inter-clock hold uncertainty), 3.5 ps in release 1.1 and 3.4 ps in release 1.0. Flat timing of two abutted
   instances costs nothing inside an instance (`tests/check_array.py`), so a row keeps that margin; it is small,
   and it rests on the SRAM's typical-only model.
 * The SRAMs have typical-only timing and no power views of their own, so their paths, the power and the drop
@@ -157,14 +169,14 @@ outline, which its frozen table holds. Each view was checked in the runs named.
 
 | View | File | Built by | Checked by |
 |---|---|---|---|
-| Layout | `build/flow/results/asap7/moresca_dpd/g1250_eco/6_final.gds` (2.0), `clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `g1250_1`, `clip_eco_1` and `full_4` |
-| Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `clip_eco_1` and `full_4` |
-| Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (limit 10 ps) in `clip_eco_1` and `full_4` |
-| Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `clip_eco_1` and `full_4` |
-| Parasitics | `moresca_dpd.spef` | the flow's extraction | `tests/check_array.py`, `signoff run` (parasitics) in `clip_eco_1` and `full_4` |
+| Layout | `build/flow/results/asap7/moresca_dpd/g1250_eco/6_final.gds` (2.0), `clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `g1250_2` (all three releases), `clip_eco_1` and `full_4` |
+| Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `g1250_2`, `clip_eco_1` and `full_4` |
+| Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (limit 10 ps) in `g1250_2`, `clip_eco_1` and `full_4` |
+| Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `g1250_2`, `clip_eco_1` and `full_4` |
+| Parasitics | `moresca_dpd.spef` | the flow's extraction | `tests/check_array.py`, `signoff run` (parasitics) in `g1250_2`, `clip_eco_1` and `full_4` |
 | Constraints | `moresca_dpd_func.sdc`, `moresca_dpd_shift.sdc` (plain SDC, reference pins written out) | `make views` | written and read back by OpenSTA in `make views` |
-| Reference model | `model/` | | `signoff run` (bench) in `clip_eco_1`, `full_4`, CI |
-| Arraying results | `build/array/`, `build/own_checks/` | `tests/own_checks.sh` | `tests/check_array.py`, `tests/check_views.py` in `clip_eco_1` and `full_4` |
+| Reference model | `model/` | | `signoff run` (bench) in `g1250_2`, `clip_eco_1`, `full_4`, CI |
+| Arraying results | `build/array/`, `build/own_checks/` | `tests/own_checks.sh` | `tests/check_array.py`, `tests/check_views.py` in `g1250_2`, `clip_eco_1` and `full_4` |
 | Integration notes | `doc/integration.rst` | | |
 
 ## Layout of the repository
@@ -200,13 +212,13 @@ places as its own variant `ci` without the placer's timing-driven mode (`runs/pl
 of passed and failed checks; a clean-clone run of commit eb74832 with the grade passed 11 of 11 in 14.5 minutes
 (870 s, idle machine), one of 2ed68c5 in 18 minutes (1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
-of CI; `make signoff` runs them (no single run from an empty build folder; its parts took 1 h 39 min for release 1.0's GDS, 12 min for release 1.0's ECO, 57 min for release 1.1's build beside release 1.0's checks and 38 min for release 1.1's checks on eight threads, `runs/clip_eco_1.rst`).
+of CI; `make signoff` runs them: from a clean checkout of 3aac2fa with an empty build folder it took 3 h 42 min on an idle machine, 2 h 03 min of it for the two bases side by side (`runs/g1250_2.rst`).
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant); a stage is kept while the content of its inputs is unchanged |
 | `make eco` | the ECO on the routed database, as the variant `NAME_eco` with its own GDS |
-| `make signoff` | all three releases in four phases: release 1.0's and the grade's bases side by side, both ECOs, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1 and 2.0; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). Not yet run from a clean checkout in this form |
+| `make signoff` | all three releases in four phases: release 1.0's and the grade's bases side by side, both ECOs, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1 and 2.0; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). Run once from a clean checkout (3aac2fa, `runs/g1250_2.rst`): three SIGNOFF PASS, status 1 on release 1.1's own checks, which shared folders with the grade's; fixed in aad6f21, not yet run clean again |
 | `make clip-sources`, `clip-synth`, `clip-eco` | release 1.1's patched copy, its synthesis, and the ECO on release 1.0's database (variants `clip` and `clip_eco`) |
 | `make views` | hand-off views in `build/flow/views` |
 | `make grade-gds`, `grade-eco`, `build-1250`, `signoff-1250`, `own-checks-1250` | release 2.0: the grade's base (`GRADE=1250`, variant `g1250`, seven threads), its ECO (`g1250_eco`), views in `build/flow/views_1250`, sign-off and own checks |
