@@ -194,6 +194,15 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's, LVS clean
      - 8,331 (grade's placed cells, 858 spare)
+   * - `g1250_2.rst`_ release run (release 2.0, commit f627611, ``g1250_eco`` of the full build)
+     - 5f87a0d with ``eco/clip/`` patches (revision 0x02)
+     - ``signoff run --release``: SIGNOFF PASS moresca_dpd_1250: 29 passed (lock 3 of 3, record 24 of 24)
+     - +22.7
+     - 0
+     - +1.5
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,331 (placed cells, 858 spare)
 
 .. _clip_eco_1.rst: clip_eco_1.rst
 .. _g1250_1.rst: g1250_1.rst

@@ -227,3 +227,32 @@ timing ECO found nothing to repair, since the routed base met both at every corn
 
 The layout picture ``layout_1250.png`` (``make picture-1250``) is this build's ``g1250_eco``, with the 858 spare
 cells in red.
+
+The release run
+===============
+
+In the same build, with the clone brought to the release commit f627611 (documents, ``runs/signoff.csv`` with
+the full build's rows, ``tb/pending`` removed, since nothing fails under its clock tree row any more) and the
+locked files beside it, ``signoff run signoff/moresca_dpd_1250.toml -D variant=g1250_eco --release -j 8`` ran
+from 15:50 to 16:08:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS moresca_dpd_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the full build's sign-off run.
+
+CI
+==
+
+A clean clone of f627611 ran ``.ci/run`` with an empty ``HOME`` beside the release run: 11 passed, 0 failed, in
+14 min 9 s (848 s).
+
+Not done in this record
+=======================
+
+* ``make signoff`` has not run again from a clean checkout since the fix of aad6f21, so no single run of the
+  target has yet ended with status 0 with all three releases in it. The failed step passed when run again, and
+  the run would take about 3 h 42 min.

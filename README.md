@@ -9,8 +9,12 @@ abutted instances share.
 
 <img src="runs/layout_1250.png" width="300" alt="moresca_dpd release 2.0, the 1.25 GHz grade, routed, with its spare cells marked in red">
 
-**Release 2.0, the 1.25 GHz speed grade of revision 0x02, passes sign-off and every own check from a clean
-build, but the single `make signoff` run of that build ended with a failed step.** It runs `clk` at 800 ps and
+**Release 2.0 is commit f627611, the 1.25 GHz speed grade of revision 0x02, and it is signed off; one step of
+its clean `make signoff` run failed, since two own check runs shared folders, and that run has not been made
+again.**
+`signoff run signoff/moresca_dpd_1250.toml --release` on the clean build ended `SIGNOFF PASS moresca_dpd_1250: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with lock 3 of 3 and record 24 of 24
+(`runs/g1250_2.rst`). It runs `clk` at 800 ps and
 `axi_clk` at 1,600 ps with release 1.1's function cycle for cycle, from the same patched copy of the sources
 (`make clip-sources`), and keeps release 1.0's outline, pins and supply pins, so either grade drops into the row.
 It is a new base, laid out by `flow/config_1250.mk`, with 66 groups of spare cells for later metal-only changes
@@ -32,11 +36,12 @@ functional ECO on release 1.0's routed database (`runs/clip_eco_1.rst`). In the 
 [frozen] table passing (77 cells added, 0 removed, 1 resized, 0 moved, 1,515 nets rerouted) and `tests/own_checks.sh` passing 11 of 11 on the variant `clip_eco`;
 `signoff run signoff/moresca_dpd_clip.toml --release` on that build ended `SIGNOFF PASS moresca_dpd_clip: 30 passed; not applicable: antenna, rebuilt, levels, faults` (lock 1 of 1 and record 24 of 24 included) in a checkout of bdb431d with the locked files beside it.
 
-**Release 1.0 is commit b8e5b49, register revision 0x01, and it stays as it was.** The frozen RTL (5f87a0d) and
-the scripts that build release 1.0 are unchanged, and `make signoff` rebuilds its database and its sign-off
-before the ECO: in run 3 of `runs/clip_eco_1.rst` it ended `SIGNOFF PASS moresca_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` again, with own checks 11 of 11. Its figures are those
-of `runs/full_4.rst`, and `runs/release_1.0.rst` holds its release run. The open items stand in `tb/pending`, the
-one list of them, and `signoff/pending` is gone.
+**Release 1.0 is commit b8e5b49, register revision 0x01, and it stays as it was.** The frozen RTL (5f87a0d) is
+unchanged. Of the scripts that build release 1.0, the SRAM clock hook changed (3aac2fa) and makes the same choice
+on release 1.0's tree, and `make signoff` rebuilds its database and its sign-off before the ECO: in the clean
+build of `runs/g1250_2.rst` it ended `SIGNOFF PASS moresca_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record` again, with its rows of `runs/signoff.csv` unchanged and own checks 11 of 11. Its figures are those
+of `runs/full_4.rst`, and `runs/release_1.0.rst` holds its release run. No item is open in `tb/pending` or
+`signoff/pending`; what is open or weak is listed under State.
 
 The picture is release 2.0 with its 66 spare groups marked in red (`make picture-1250`, `runs/layout_clip.png`
 shows release 1.1's ECO cells): a 15 um grid over the standard-cell area, with a column of groups in the channel
@@ -114,8 +119,8 @@ its whole sign-off run (the `moresca_dpd` rows of `runs/signoff.csv`) and `tests
 
 ## State
 
-Release 1.1 (commit bdb431d) and release 1.0 (commit b8e5b49) are signed off. Release 2.0, the 1.25 GHz grade,
-is built from the same patched copy as release 1.1 with `flow/config_1250.mk`, which includes release 1.0's
+Release 2.0 (commit f627611), release 1.1 (commit bdb431d) and release 1.0 (commit b8e5b49) are signed off.
+Release 2.0, the 1.25 GHz grade, is built from the same patched copy as release 1.1 with `flow/config_1250.mk`, which includes release 1.0's
 configuration and changes the sources, the period (the constraints take the grade's budgets from
 `MORESCA_GRADE`), the thresholds (LVT synthesis, SLVT only in the flow's repairs, no RVT logic) and the spares
 (`flow/spares.tcl`). The RTL is frozen at commit
@@ -209,7 +214,7 @@ matches nothing, an illegal macro or an unconnected supply), and then side by si
 grade's configuration on the placed database, the floorplan check with the pin comparison against release 1.0,
 the spare check and the scan arcs and flush on the placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
 places as its own variant `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line
-of passed and failed checks; a clean-clone run of commit eb74832 with the grade passed 11 of 11 in 14.5 minutes
+of passed and failed checks; a clean-clone run of commit f627611 passed 11 of 11 in 14 minutes (848 s, beside the grade's release run, `runs/g1250_2.rst`), one of eb74832 with the grade 11 of 11 in 14.5 minutes
 (870 s, idle machine), one of 2ed68c5 in 18 minutes (1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
 of CI; `make signoff` runs them: from a clean checkout of 3aac2fa with an empty build folder it took 3 h 42 min on an idle machine, 2 h 03 min of it for the two bases side by side (`runs/g1250_2.rst`).
