@@ -127,7 +127,7 @@ All three verdicts were SIGNOFF PASS:
 
     SIGNOFF PASS moresca_dpd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS moresca_dpd_clip: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS moresca_dpd_1250: 27 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moresca_dpd_1250: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 (lock is not applicable in that clone, which has no locked files beside it). Release 1.0's and release 1.1's
 rows of ``runs/signoff.csv`` came out equal to the committed ones, to the last digit; the grade's rows changed
