@@ -41,7 +41,7 @@ STAGES = [
       "MAX_FANOUT", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",
       "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "SLEW_MARGIN", "CAP_MARGIN"]),
     ("cts", ["4_"], ["flow/set_rc.tcl", "flow/pre_cts.tcl", "flow/clock_leaves.tcl", "flow/sram_clocks.tcl",
-                     "flow/post_cts.tcl"],
+                     "flow/post_cts.tcl", "flow/clock_balance.tcl"],
      ["CTS_BUF_LIST", "CTS_ARGS", "PRE_CTS_TCL", "SKIP_CTS_REPAIR_TIMING", "HOLD_SLACK_MARGIN",
       "SETUP_SLACK_MARGIN", "POST_CTS_TCL"]),
     ("route", ["5_", "route.guide"], ["flow/pre_global_route.tcl", "flow/route_layers.tcl", "flow/post_global_route.tcl",
