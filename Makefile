@@ -116,9 +116,10 @@ scan-check:
 	$(PYTHON) tests/check_scan_arcs.py $(BUILD)/scan_check.v
 	$(PYTHON) tests/check_scan.py $(BUILD)/scan_check.v
 
-# Sign-off and own checks of all three releases
+# Sign-off and own checks of all four releases
 # Release 1.0 is the routed block after its timing ECO, release 1.1 the clipping-monitor ECO on that database,
-# and release 2.0 the 1.25 GHz grade, a base of its own. Every verdict and own check runs whatever came before,
+# release 2.0 the 1.25 GHz grade, a base of its own, and release 2.1 the swap status ECO on release 2.0's
+# database. Every verdict and own check runs whatever came before,
 # each leaves its status in build/signoff_logs, and the target fails unless each verdict is SIGNOFF PASS and each
 # own check passed. The phases follow the jobs' measured peak memory on a 47 GB machine (runs/README.rst): the two
 # bases route side by side (about 20 GB each), and no phase holds more than two routers.
@@ -130,17 +131,18 @@ mkdir -p $(SIGNOFF_LOGS); signoff run signoff/$(1).toml -D variant=$(2) -j $(SIG
 	tail -n 1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS'; echo $$? > $(SIGNOFF_LOGS)/$(1).status
 endef
 SIGNOFF_STEPS = views_1.0 moresca_dpd own_checks_1.0 build_1.1 clip_mutants moresca_dpd_clip own_checks_1.1 \
-	build_1250 moresca_dpd_1250 own_checks_1250
+	build_1250 moresca_dpd_1250 own_checks_1250 build_2.1 moresca_dpd_swap own_checks_2.1
 
 .PHONY: signoff signoff-1.0 build-1.1 clip-mutants signoff-1.1 own-checks own-checks-clip
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory clip-sources
-	$(MAKE) --no-print-directory -j3 gds grade-base clip-synth-run
+	$(MAKE) --no-print-directory swap-sources
+	$(MAKE) --no-print-directory -j4 gds grade-base clip-synth-run swap-synth-run
 	$(MAKE) --no-print-directory -j2 eco build-1250
-	$(MAKE) --no-print-directory -j3 signoff-1.0 build-1.1 clip-mutants
-	$(MAKE) --no-print-directory -j2 signoff-1.1 signoff-1250
+	$(MAKE) --no-print-directory -j4 signoff-1.0 build-1.1 clip-mutants build-2.1
+	$(MAKE) --no-print-directory -j3 signoff-1.1 signoff-1250 signoff-2.1
 	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		status=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null || echo missing); \
@@ -322,3 +324,98 @@ path-classes:
 		PATHS_OUT=$(BUILD)/paths/$(VARIANT)_$(PATHS_STAGE).txt \
 		openroad -no_splash -exit -threads 4 flow/path_classes.tcl > $(BUILD)/paths/$(VARIANT)_$(PATHS_STAGE).log 2>&1
 	head -n 25 $(BUILD)/paths/$(VARIANT)_$(PATHS_STAGE).txt
+
+# Release 2.1: the swap status mend as a functional ECO on release 2.0's routed database
+# The copy is release 1.1's patched sources with the patches in eco/swap/ on top, in name order. It is laid out
+# from the frozen files, since release 1.1's mutant check rewrites build/clip/src while make signoff runs.
+# The ECO configuration signoff/moresca_dpd_swap.toml reads that copy.
+SWAP_SRC = build/swap/src
+SWAP_PATCHES = $(sort $(wildcard eco/swap/*.patch))
+.PHONY: swap-sources
+swap-sources:
+	rm -rf $(SWAP_SRC)
+	mkdir -p $(SWAP_SRC)/tests
+	cp -r rtl tb model $(SWAP_SRC)/
+	cp -r tests/cases tests/make_cases.py $(SWAP_SRC)/tests/
+	for patch in $(CLIP_PATCHES) $(SWAP_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(SWAP_SRC) < $$patch || exit 1; \
+	done
+
+# Mended synthesis at the grade's settings, for the equivalence check
+# It is kept while the mended RTL and the synthesis settings are unchanged in content.
+SWAP_RESULTS = $(BUILD)/results/asap7/moresca_dpd/swap
+SWAP_LOGS = $(BUILD)/logs/asap7/moresca_dpd/swap
+.PHONY: swap-synth swap-synth-run swap-synth-flow
+swap-synth: swap-sources
+	$(MAKE) --no-print-directory swap-synth-run
+
+swap-synth-run:
+	key="$$(cat $(SWAP_SRC)/rtl/*.sv flow/config.mk flow/config_1250.mk flow/moresca_dpd.sdc | sha256sum) TAPS=$(TAPS)"; \
+	if [ -f $(SWAP_RESULTS)/1_synth.odb ] && [ "$$(cat $(SWAP_RESULTS)/synth_key.txt 2>/dev/null)" = "$$key" ]; then \
+		echo "swap-synth: the mended synthesis is current"; \
+	else \
+		rm -rf $(SWAP_RESULTS) $(SWAP_LOGS) $(BUILD)/reports/asap7/moresca_dpd/swap && \
+		$(MAKE) --no-print-directory swap-synth-flow && \
+		echo "$$key" > $(SWAP_RESULTS)/synth_key.txt; \
+	fi
+
+swap-synth-flow: GRADE = 1250
+swap-synth-flow:
+	$(ORFS_SYNTH) FLOW_VARIANT=swap VERILOG_FILES="$$(ls $(CURDIR)/$(SWAP_SRC)/rtl/*.sv | tr '\n' ' ')" \
+		MORESCA_RTL_DIR=$(SWAP_SRC)/rtl synth
+
+# Metal-only ECO on release 2.0's routed database
+# flow/swap_eco.tcl moves the status flag's load to a spare inverter and routes the touched nets, the flow's last
+# steps fill, report and stream the variant swap, and make eco then repairs its timing with extracted parasitics,
+# which gives the variant swap_eco that is signed off. Its runs are pinned to four threads, so that it routes
+# beside release 1.1's ECO.
+SWAP_START = $(GRADE_RESULTS)
+SWAP_ECO_VARIANT = swap_eco
+SWAP_VIEWS = $(BUILD)/views_swap
+SWAP_CORES = 4
+.PHONY: swap-eco swap-route build-2.1 signoff-2.1 own-checks-swap picture-swap
+swap-eco: swap-synth
+	$(MAKE) --no-print-directory swap-route
+
+swap-route: GRADE = 1250
+swap-route: NUM_CORES = $(SWAP_CORES)
+swap-route:
+	test -f $(SWAP_RESULTS)/1_synth.odb
+	test -f $(SWAP_START)/5_2_route.odb && test -f $(SWAP_START)/6_final.odb
+	rm -rf $(SWAP_RESULTS)/5_* $(SWAP_RESULTS)/6_* $(SWAP_RESULTS)/eco_* $(SWAP_RESULTS)/spares_used.txt \
+		$(BUILD)/reports/asap7/moresca_dpd/swap
+	mkdir -p $(SWAP_LOGS)
+	rm -f $(SWAP_LOGS)/[56]_* $(SWAP_LOGS)/swap_eco.log $(SWAP_LOGS)/eco_route.log
+	cp $(SWAP_START)/5_1_grt.sdc $(SWAP_RESULTS)/
+	FLOW_DIR=$(CURDIR)/flow ECO_INPUT=$(SWAP_START)/5_2_route.odb ECO_OUTPUT=$(SWAP_RESULTS)/5_2_route.odb \
+		ECO_PLACED=$(SWAP_RESULTS)/eco_placed.odb ECO_REPORT=$(SWAP_RESULTS)/eco_report.txt \
+		ECO_SPARES=$(SWAP_RESULTS)/spares_used.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/swap_eco.tcl > $(SWAP_LOGS)/swap_eco.log 2>&1 || \
+	{ grep -q 'DRT-1231' $(SWAP_LOGS)/swap_eco.log && \
+	  ECO_PLACED=$(SWAP_RESULTS)/eco_placed.odb ECO_LOG=$(SWAP_LOGS)/swap_eco.log \
+		ECO_OUTPUT=$(SWAP_RESULTS)/5_2_route.odb ECO_REPORT=$(SWAP_RESULTS)/eco_report.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/eco_route.tcl > $(SWAP_LOGS)/eco_route.log 2>&1; }
+	$(ORFS) FLOW_VARIANT=swap do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(MAKE) --no-print-directory eco GRADE=1250 VARIANT=swap NUM_CORES=$(SWAP_CORES)
+	CHECK_DB=$(BUILD)/results/asap7/moresca_dpd/$(SWAP_ECO_VARIANT)/6_final.odb \
+		openroad -no_splash -exit flow/check_wires.tcl
+
+build-2.1:
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory swap-route && \
+		$(MAKE) --no-print-directory views GRADE=1250 VARIANT=$(SWAP_ECO_VARIANT) VIEWS_DIR=$(SWAP_VIEWS); \
+		echo $$? > $(SIGNOFF_LOGS)/build_2.1.status
+
+signoff-2.1:
+	$(call signoff_verdict,moresca_dpd_swap,$(SWAP_ECO_VARIANT))
+	$(MAKE) --no-print-directory own-checks-swap; echo $$? > $(SIGNOFF_LOGS)/own_checks_2.1.status
+
+own-checks-swap:
+	bash tests/own_checks.sh $(SWAP_ECO_VARIANT) $(SWAP_VIEWS) $(SWAP_SRC) flow/config_1250.mk \
+		$(SWAP_RESULTS)/spares_used.txt
+
+# Layout picture of release 2.1 with the spare cells that the ECO took marked
+picture-swap:
+	$(PYTHON) flow/eco_picture.py --mark-prefix "$$(head -n 1 $(SWAP_RESULTS)/spares_used.txt)" \
+		$(GRADE_RESULTS)/6_final.def $(BUILD)/results/asap7/moresca_dpd/$(SWAP_ECO_VARIANT)/6_final.def \
+		runs/layout_swap.png

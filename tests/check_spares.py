@@ -114,7 +114,20 @@ def standard_cell_samples(block):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database")
+    parser.add_argument("--used", help="file naming the spare cells that an ECO took, one a line")
     args = parser.parse_args()
+
+    used = set()
+    if args.used:
+        if not os.path.isfile(args.used):
+            print(f"FAIL no list of used spares {args.used}")
+            print("spare check: FAIL")
+            return 1
+        used = {line.strip() for line in open(args.used) if line.strip()}
+        if not used:
+            print(f"FAIL the list of used spares {args.used} is empty")
+            print("spare check: FAIL")
+            return 1
 
     if not os.path.isfile(args.database):
         print(f"FAIL no database {args.database}")
@@ -140,6 +153,9 @@ def main():
                 groups[match.group(1)].append(inst)
     spares = [inst for members in groups.values() for inst in members]
     check(groups, "no spare groups in the database")
+    names = {inst.getName() for inst in spares}
+    for name in sorted(used - names):
+        check(False, f"used spare {name} is not a spare cell of the database")
 
     # Composition, ties, open outputs, dont_touch
     for group, members in sorted(groups.items()):
@@ -150,6 +166,14 @@ def main():
         for inst in members:
             name = inst.getName()
             check(inst.isPlaced(), f"{name} is not placed")
+            if name in used:
+                # A spare that an ECO took drives logic and is driven by it
+                for iterm in signal_iterms(inst):
+                    pin = iterm.getMTerm().getName()
+                    net = iterm.getNet()
+                    check(net is not None and tie_driver(net, group) is None,
+                          f"used spare {name}/{pin} is {'open' if net is None else 'still tied'}")
+                continue
             if is_tie(inst):
                 check(inst.isDoNotTouch(), f"tie cell {name} is not dont_touch")
                 continue
@@ -211,6 +235,7 @@ def main():
     thresholds = ", ".join(sorted({threshold(inst.getMaster()) for inst in spares})) or "none"
     print(f"{'groups':<24}{len(groups):>10}")
     print(f"{'spare cells':<24}{len(spares):>10}")
+    print(f"{'used by ECOs':<24}{len(used & names):>10}")
     print(f"{'placed cells':<24}{placed:>10}")
     print(f"{'share':<24}{share:>9.2f}%")
     print(f"{'worst coverage (um)':<24}{worst_um:>10.2f}")

@@ -3,12 +3,13 @@
 set -u
 cd "$(dirname "$0")/.."
 # Arguments: variant, views folder, folder with rtl/ and tb/ (a patched copy for an ECO variant), flow
-# configuration. The 1.25 GHz grade (flow/config_1250.mk) also checks its spares and its abstract against
-# release 1.0's in build/flow/views.
+# configuration, and for an ECO on the grade the file that names the spare cells it took. The 1.25 GHz grade
+# (flow/config_1250.mk) also checks its spares and its abstract against release 1.0's in build/flow/views.
 variant=${1:-base}
 views=${2:-build/flow/views}
 sources=${3:-.}
 config=${4:-flow/config.mk}
+spares_used=${5:-}
 grade=$(sed -n 's/^export MORESCA_GRADE *= *//p' "$config")
 if [ -n "$grade" ]; then
     export MORESCA_GRADE=$grade
@@ -54,7 +55,8 @@ run array python3 tests/check_array.py --results "$results"
 run reset_x python3 tests/check_reset_x.py --sources "$sources" --work "$work/reset_x"
 run taps python3 tests/check_taps.py --sources "$sources" --work "$work/taps"
 if [ -n "$grade" ]; then
-    run spares openroad -python -exit -no_splash tests/check_spares.py "$results/6_final.odb"
+    run spares openroad -python -exit -no_splash tests/check_spares.py "$results/6_final.odb" \
+        ${spares_used:+--used "$spares_used"}
     run pins_lef python3 tests/check_pins.py lef "$views/moresca_dpd.lef" build/flow/views/moresca_dpd.lef
 fi
 
