@@ -242,8 +242,9 @@ leaves on ``dac_*`` in cycle s + 20.
      - s + 8
      - s + 20
 
-The countdown uses the value read when the strobe arrives. A write of
-``SYNC_DELAY`` during a countdown only affects the next one.
+For a strobe on the pins of an instance in cycle s, the countdown uses the value
+that ``SYNC_DELAY`` holds after ``clk`` edge s, the edge that ends that cycle. A
+write of ``SYNC_DELAY`` during a countdown only affects the next one.
 
 
 Clocks and constraints
@@ -371,7 +372,15 @@ set.
 
 An access in the first cycle after either reset waits until the bridge sees both
 resets inactive, and is then accepted as usual. An access cut by a reset is not
-replayed. A core reset can be as short as one ``clk`` cycle.
+replayed.
+
+A pulse that no clock edge samples cleanly is lost in the synchronizer. Asserted
+alone, ``rst_n`` is held low for at least two ``clk`` cycles, and a core reset can
+be as short as one ``clk`` cycle when it is synchronous to ``clk``. ``axi_rst_n``
+alone is held low for at least four ``axi_clk`` cycles, or three when it is
+synchronous to ``axi_clk``, so that BVALID and RVALID are low before a master that
+shares the reset leaves it. Each domain is in reset from the second edge of its
+clock after its pin is first sampled low.
 
 
 Sync strobe and arming
@@ -387,10 +396,19 @@ the row reports ``armed`` in ``STATUS``, and only then send one strobe
 periodic strobe must not be connected unless it is gated this way.
 
 Only the chip can enforce this. Each instance sees its own arming and nothing of
-the others, and an ARM that arrives in the same cycle as a strobe may or may not
-use that strobe. Note that ARM is refused (SLVERR) while an update runs, so
+the others, and an ARM ignores a strobe that is on the instance's pins before
+the fourth ``clk`` cycle after its transfer (*MORESCA-DPD interface*, section
+Where requests meet). Note that ARM is refused (SLVERR) while an update runs, so
 software reads ``armed`` back from each instance rather than counting its own
 writes. DISARM cancels a round in an instance that is armed or counting down.
+
+Once ``armed`` reads 0, ``swapped`` tells software whether the round ended in a
+swap or was cancelled. Releases 1.0, 1.1 and 2.0 set ``swapped`` one ``clk`` edge
+after the copy, so for one ``clk`` cycle after the copy STATUS reads ``armed`` 0
+and ``swapped`` 0. On those releases, once ``armed`` reads 0, software reads
+STATUS once more and takes ``swapped`` from that second read. A later read always
+lands at least one ``clk`` edge after the copy, so it shows the flag. Release 2.1
+sets ``swapped`` at the copy edge and needs no second read.
 
 
 Supply
@@ -401,14 +419,34 @@ with one VDD and one VSS strap every 10.8 um, so the straps of the two supplies
 alternate 5.4 um apart. An M8 strap lies under each M9 strap with the same
 outline and supply. The chip grid joins the block at these M9 straps.
 
-The static drop limit is 3% per rail, 19 mV at 0.63 V. The drop in the chip grid
-down to the M9 straps and the drop inside the block add, so the limit is shared
-between the block and the chip grid. The block's own drop in the sign-off run of release 1.0
-(``runs/full_4.rst``) is 12.5 mV (1.78%) on VDD and 15.5 mV (2.21%) on VSS, both worst at the Gram SRAM, fed
-over the M9 straps with ideal supplies. The chip grid may use what is left of the 3%.
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V. The drop in the chip
+grid down to the M9 straps and the drop inside the block add, so the limit covers
+both, and the chip grid gets what the block leaves. The block's own drop is
+worst at the Gram SRAM on both rails, with the block fed over the M9 straps from
+ideal supplies.
+
+.. list-table:: Static drop per rail (percentages of 0.63 V)
+   :header-rows: 1
+
+   * - Release
+     - Block, VDD
+     - Block, VSS
+     - Left to the chip grid, VDD
+     - Left to the chip grid, VSS
+   * - 1.0 (1.125 GHz)
+     - 12.5 mV (1.98%)
+     - 15.5 mV (2.46%)
+     - 6.4 mV
+     - 3.4 mV
+   * - 2.0 (1.25 GHz)
+     - 13.8 mV (2.19%)
+     - 17.2 mV (2.73%)
+     - 5.1 mV
+     - 1.7 mV
+
 The block's analysis draws 3 mW for each fakeram_256x64 and 4 mW for the
-fakeregfile_128x64, an assumption in place of a macro power model, so the block's
-figure is an estimate.
+fakeregfile_128x64 at 1.125 GHz, and 10/9 of that at 1.25 GHz, an assumption in
+place of a macro power model, so the block's figures are estimates.
 
 
 Scan
@@ -499,6 +537,11 @@ release 1.0's, which the grade's sign-off compares exactly with release 1.0's
 abstract. Either grade therefore drops into the same row floorplan, and the
 chip picks the grade by the DAC rate it serves. The eight instances of a row
 share one clock and the observation bus between them, so a row holds one grade.
+
+Release 2.1 is release 2.0 with a metal-only ECO on its routed database that
+mends the timing of ``STATUS.swapped`` (section Sync strobe and arming). Its ID
+register is unchanged (0x4D440229), so software cannot tell releases 2.0 and 2.1
+apart by ID.
 
 ``make signoff`` writes the grade's views under the same names into the flow's
 ``views_1250`` folder, from the variant ``g1250_eco``, and its layout is that

@@ -302,7 +302,9 @@ Order and latency
   Accesses are carried out one at a time in the order they were accepted. A read
   after a write to the same address returns the written value. The time
   from the transfer to the response is not fixed. It is longer for a memory
-  window read (SRAM latency) and for an access that meets a reset.
+  window read (SRAM latency) and for an access that meets a reset. Without a
+  reset, BVALID or RVALID rises no later than the fourth ``axi_clk`` edge after
+  the transfer.
 
 Responses
   OKAY (00) for a completed access, SLVERR (10) for an access that is refused or
@@ -312,7 +314,7 @@ Responses
 Address bits [1:0] are ignored. Registers apply WSTRB per byte. A write to a
 read-only field is ignored and answered OKAY, unless SLVERR is stated below. When
 an address has no register and the access would also be refused, the answer is
-DECERR.
+DECERR and ``refused`` is not set.
 
 Inside the block the bridge sets ``req`` with the access fields held, the core
 acts once on the rising request and raises ``ack`` with the read data and the
@@ -323,12 +325,18 @@ is low and the response has been taken.
 The point at which a register access acts is fixed, although its response time
 is not. Let t be the ``axi_clk`` edge at which the address transfer completes
 (ARVALID and ARREADY high, or AWVALID, WVALID, AWREADY and WREADY high), and
-count ``clk`` edges from the one that coincides with t. A register read with
-neither reset active returns the registers as they stand between ``clk`` edges
-t + 2 and t + 3, and a register write changes them at ``clk`` edge t + 3. For
-example, a W1C write whose transfer completes at t clears a flag at edge t + 3
-unless the block sets it at that same edge. Window accesses read and write the
-SRAMs later, as described under `Memory window`_.
+count ``clk`` edges from the one that coincides with t. Cycle n is the ``clk``
+cycle that ends at edge n. A register read with neither reset active returns the
+registers as they stand between ``clk`` edges t + 2 and t + 3, and a register
+write changes them at ``clk`` edge t + 3. For example, a W1C write whose transfer
+completes at t clears a flag at edge t + 3 unless the block sets it at that same
+edge. Window accesses read and write the SRAMs later, as described under
+`Memory window`_.
+
+An access is checked against the conditions that refuse it on the registers as
+they stand between ``clk`` edges t + 1 and t + 2, one cycle before a read samples
+them. The bridge carries one access at a time, so an access that follows a read
+showing a capture, an update or an armed bank ended is checked after that end.
 
 
 Registers
@@ -358,7 +366,10 @@ The revision field of ``ID`` tells software which register set it has.
        revision 0x01.
 
 Release 1.1 is release 1.0 with a functional ECO on its routed database, so both
-revisions have the same floorplan, pins and views apart from timing.
+revisions have the same floorplan, pins and views apart from timing. The timing
+of ``STATUS.swapped`` given here is that of release 2.1, and the integration
+notes give that of the earlier releases (*MORESCA-DPD integration*, section Sync
+strobe and arming).
 
 .. list-table:: Address map
    :header-rows: 1
@@ -666,7 +677,8 @@ SYNC_DELAY (0x018)
      - ``delay``
      - RW
      - 0
-     - swap countdown in ``clk`` cycles, read when the strobe arrives
+     - swap countdown in ``clk`` cycles, the value held after ``clk`` edge s for
+       a strobe on the pins in cycle s
 
 A write is not refused. A write during a countdown affects the next one.
 
@@ -818,7 +830,7 @@ Memory window
 its half. A write of ``MEM_LO`` only stores its data in a holding register. A write
 of ``MEM_HI[a]`` writes the whole word a as {this data, held MEM_LO data}. The
 holding register is shared by all pages and addresses, has no reset value and
-keeps the data of the last accepted ``MEM_LO`` write. Software therefore writes
+keeps the data of the last ``MEM_LO`` write answered OKAY. Software therefore writes
 ``MEM_LO`` first. For example, to write 0x0000_0123_0000_0456 to word 5 of the
 Gram page, write 4 to ``MEM_PAGE``, 0x00000456 to 0x828 and then 0x00000123 to
 0x82C.
@@ -833,8 +845,9 @@ the samples of a valid capture through the window before an UPDATE.
 
 On the Gram page (4) words 0 to 127 are reached, with the address map of the
 specification. Words 128 to 255 of the Gram page and all words of pages 5 to 7
-answer DECERR. SRAM contents are not reset, and words that no update has written
-read whatever they hold.
+answer DECERR. An update writes no Gram word other than those of the map and
+words 112 to 110 + K, where the solver keeps its temporaries. SRAM contents are
+not reset, and words that no update has written read whatever they hold.
 
 A window access to a capture page is refused while a capture or an update runs.
 A window access to the Gram page is refused while an update runs. A window write
@@ -875,8 +888,7 @@ Where requests meet
 ===================
 
 The table gives the outcome wherever two requests can reach one address or
-resource. Where it says the order is free, either outcome may occur and the
-status shows which one did.
+resource.
 
 .. list-table::
    :header-rows: 1
@@ -918,19 +930,24 @@ status shows which one did.
    * - CAPTURE while armed or counting down
      - accepted. If the swap falls inside the window, the capture records the
        output of both sets.
-   * - DISARM in the cycle that a countdown ends
-     - order is free. Either the swap happens (``swapped`` set, active set copied)
-       or it is cancelled (active set unchanged). ``armed`` is clear in both cases.
-   * - ARM in the cycle that a sync strobe arrives
-     - order is free. The strobe either starts the countdown or is ignored, and the
-       next strobe is then used.
+   * - DISARM near the end of a countdown
+     - a DISARM whose transfer completes at t cancels a copy due at ``clk`` edge
+       t + 4 or later (active set unchanged). A copy at an earlier edge stands
+       (``swapped`` set, active set copied). ``armed`` is clear in both cases, and
+       from the edge at which it clears ``swapped`` shows which one happened.
+   * - ARM near a sync strobe
+     - an ARM whose transfer completes at t uses a strobe on the pins in cycle
+       t + 4 or later and ignores an earlier one
    * - Sync strobe during a countdown
      - ignored
-   * - Write of ``SYNC_DELAY`` during a countdown
-     - the running countdown keeps the value read at its strobe
-   * - Command or window access in the cycle that a capture or an update ends
-     - refused. The cycle in which ``done`` is pulsed still counts as busy, so
-       the first access accepted is one checked after that cycle.
+   * - Write of ``SYNC_DELAY`` near a strobe or during a countdown
+     - the countdown takes the value that ``SYNC_DELAY`` holds after ``clk`` edge
+       s, for a strobe on the pins in cycle s. A write during a countdown
+       affects the next one.
+   * - Command or window access as a capture or an update ends
+     - refused while the run counts as busy. The cycle in which ``done`` is
+       pulsed still counts as busy, so an access is accepted only if the busy bit
+       in ``STATUS`` has fallen by ``clk`` edge t + 1.
    * - W1C write of ``STATUS`` in the cycle that the block sets the same flag
      - the flag stays set
    * - Core reset while an access is pending
@@ -941,7 +958,8 @@ status shows which one did.
        raises ``req`` until the edge at which it presents BVALID or RVALID. An
        access already answered is not affected, although a later core reset
        clears what it wrote. A core reset can be as short as one ``clk`` cycle
-       and fall between two ``axi_clk`` edges, so the bridge may not see it.
+       when it is synchronous to ``clk``, and it can then fall between two
+       ``axi_clk`` edges, so the bridge may not see it.
        The core then marks a request still raised after the reset as cut,
        answers it with SLVERR and does not execute it again.
    * - AXI reset while an access is pending
@@ -978,6 +996,14 @@ Resets at the ports
      - no ready, a pending access answered SLVERR
      - ``rst_n`` first sampled high at ``clk`` edge k: first transfer at the second
        ``axi_clk`` edge after ``clk`` edge k + 1 at the earliest
+
+Each pin passes a two-flop synchronizer, so a reset pulse that no clock edge
+samples cleanly is lost. ``rst_n`` alone is held low for at least two ``clk``
+cycles, or one when it changes synchronously to ``clk``. ``axi_rst_n`` alone is
+held low for at least four ``axi_clk`` cycles, or three when it changes
+synchronously to ``axi_clk``. Each domain is in reset from the second edge of its
+clock after its pin is first sampled low, and the column "During reset" holds
+from that edge.
 
 A clean start needs both resets low for at least 16 ``clk`` cycles with both
 clocks running. After that ``dac_i`` and ``dac_q`` are 0 until the first valid

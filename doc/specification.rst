@@ -314,16 +314,18 @@ or by the solver, and it has one writer at a time (see the refusal rules in
 ``doc/interface.rst``).
 
 An ARM command arms the bank. While it is armed, the first sync strobe starts a
-countdown of ``SYNC_DELAY`` cycles, with the value read at the strobe. At the end
-of the countdown the shadow set is copied into the active set in one cycle,
-``armed`` clears and ``swapped`` is set. Strobes during a countdown are ignored. A
-DISARM command cancels an armed bank, including a countdown in progress.
+countdown of ``SYNC_DELAY`` cycles. At the end of the countdown the shadow set is
+copied into the active set in one cycle, ``armed`` clears and ``swapped`` is set.
+Strobes during a countdown are ignored. A DISARM command cancels an armed bank,
+including a countdown in progress.
 
-The timing at the pins is fixed. If ``obs_in_sync`` is high on the pins of this
-instance in cycle s, the bank is armed and ``SYNC_DELAY`` is D, then the sample on
-``tx_*`` in cycle s + D is the last one computed with the old set, and the sample
-on ``tx_*`` in cycle s + D + 1 is the first computed with the new set. It appears
-on ``dac_*`` in cycle s + D + 13.
+The timing at the pins is fixed. Let ``obs_in_sync`` be high on the pins of this
+instance in cycle s while the bank is armed, and let ``SYNC_DELAY`` hold D after
+the ``clk`` edge that ends cycle s (edge s). The set is then copied, ``armed``
+clears and ``swapped`` is set at edge s + D + 5, the edge that ends cycle
+s + D + 5. The sample on ``tx_*`` in cycle s + D is the last one computed with the
+old set, and the sample on ``tx_*`` in cycle s + D + 1 is the first computed with
+the new set. It appears on ``dac_*`` in cycle s + D + 13.
 
 The strobe travels on the observation bus and is registered once in each
 instance. It therefore reaches instance p (0 is the westmost) one cycle per
@@ -352,8 +354,9 @@ streams.
 The capture is valid when ``dac_valid`` is 1 in all 1,024 DAC cycles and, in all
 1,024 observation cycles, ``obs_in_valid`` is 1 and ``obs_in_chain`` equals
 ``CHAIN``. Otherwise ``capture_error`` is set and ``capture_valid`` stays 0. The
-samples are stored either way, as they were on the pins. The capture ends, and
-``capture_busy`` falls, after the last observation word is written.
+samples are stored either way, as they were on the pins. ``capture_busy`` falls
+and the result flag is set at the ``clk`` edge that ends cycle
+a + 1026 + ``OBS_DELAY``, three edges after the last observation sample.
 
 A sample is stored as 24 bits {Q[11:0], I[11:0]}. Word w (0 to 511) of a stream
 holds sample 2w in bits [23:0] and sample 2w + 1 in bits [55:32], and bits
@@ -485,7 +488,9 @@ because the reference model reproduces the solver bit for bit.
 * int32 to FP32 rounds to nearest even. FP32 to coefficient is round(w * 2^14) to
   an integer with ties to even, then sat16. A NaN or an infinity is an error.
 
-R, U, D, r, p, z, y and w all live in the Gram SRAM, in place. The steps run in
+R, U, D, r, p, z, y and w all live in the Gram SRAM, in place. The vector t of
+step 4 is kept with t[k] in Gram word 112 + k, that is in words 112 to 110 + K
+outside the address map, and an update overwrites these words. The steps run in
 this order:
 
 1. Convert the independent entries and p from int32 to FP32 in place.
@@ -571,7 +576,7 @@ Update sequence and budget
    ``SYNC_DELAY``, copies the shadow set into the active set.
 
 An update, from the UPDATE command to ``update_done``, may take at most 80,000
-cycles at K = 9, and the limit scales with K^2 (24,691 at K = 5 and 166,914 at
+cycles at K = 9, and the limit scales with K^2 (24,691 at K = 5 and 166,913 at
 K = 13). The sign-off goal checks the ratio of update cycles to K^2 against
 987.655, which admits exactly 80,000 cycles at K = 9 (80,000 / 81 is
 987.654...).
@@ -621,7 +626,7 @@ rows is margin rather than a necessity.
      - 2,397
      - 19,176
      - 84,584
-     - 166,914
+     - 166,913
 
 The FP32 operations are counted from the steps above (conversions, loading,
 factorization, substitution and scaling). The K reciprocals and the copies of
@@ -813,7 +818,7 @@ Memories
      - fakeregfile_128x64
      - 1
      - 8.36 x 33.6
-     - 128 complex entries, 104 used at K = 13
+     - 128 complex entries, 104 of the map and 12 solver temporaries used at K = 13
 
 The macros have their pins on the west side in R0 orientation, on M4, and
 obstruct M1 to M4 only, and M5 to M7 can route over them. Both wrappers register
@@ -959,9 +964,15 @@ there, and M8 halves the resistance of each strap.
 
 The M4 supply bars of the SRAMs are reached by via stacks from the M9 straps
 above them, also two cuts wide, so that their M7 pads stay within the deck's
-0.64 um width limit. The static drop limit is 3% per rail, 19 mV at 0.63 V,
-and it is the share of this block. The drop in the chip grid down to the M9
-pins is budgeted at chip level and adds to it. For the analysis each
+0.64 um width limit.
+
+The static drop limit is 3% per rail, 18.9 mV at 0.63 V. It covers the drop
+inside the block and the drop in the chip grid down to the M9 pins together,
+because the two add, and the chip grid gets what the block leaves. The block's
+worst drop is 12.5 mV (1.98%) on VDD and 15.5 mV (2.46%) on VSS in release 1.0,
+and 13.8 mV (2.19%) and 17.2 mV (2.73%) in release 2.0, as percentages of
+0.63 V. That leaves the chip grid 6.4 mV on VDD and 3.4 mV on VSS with release
+1.0, and 5.1 mV and 1.7 mV with release 2.0. For the analysis each
 fakeram_256x64 draws 3 mW and the fakeregfile_128x64 4 mW, that is about
 4.8 mA and 6.3 mA at 0.63 V.
 
@@ -1050,7 +1061,11 @@ A second grade of the macro runs at 1.25 GHz and serves a 1.25 GS/s DAC. It
 implements register revision 0x02, the function of release 1.1, cycle for cycle.
 It takes one sample per cycle, keeps the 12-cycle latency from ``tx_*`` to
 ``dac_*`` and the update cycles of release 1.1, and its ID register reads
-0x4D440229. Either grade must fit the same row of eight, so the grade keeps
+0x4D440229. Release 2.0 is this grade. Release 2.1 is release 2.0 with a
+metal-only ECO on its routed database that sets ``swapped`` at the copy edge, as
+"Coefficient bank and swap timing" describes, and its ID register is unchanged.
+
+Either grade must fit the same row of eight, so the grade keeps
 release 1.0's outline (121.554 um by 157.95 um), its pins (names, edges, layers,
 shapes and offsets) and its supply pins. The macros, the power grid and the
 routing layers are also those of release 1.0. The layout itself is new, placed
@@ -1249,7 +1264,8 @@ release 1.1. The measured figures are in the README's table for the grade.
 
 Dynamic power scales with the clock, so the workload at TT should draw about 10/9
 of release 1.1's 64.7 mW (run clip_eco_1), about 72 mW, plus the extra leakage of
-the LVT and SLVT cells. With the same grid, the static drop should rise from
-2.21% to about 2.46% on VSS, inside the limit of 3% per rail. SRAM power is
+the LVT and SLVT cells. With the same grid, the static drop on VSS should rise by
+the same 10/9, from about 15.5 mV (2.46% of 0.63 V) to about 17.2 mV (2.73%),
+inside the limit of 18.9 mV. SRAM power is
 dynamic as well, so for the drop analysis each fakeram_256x64 draws 3.334 mW and
 the fakeregfile_128x64 4.445 mW, 10/9 of the figures of the 1.125 GHz grade.

@@ -68,7 +68,7 @@ sign-off run of `signoff/moresca_dpd_1250.toml` (the `moresca_dpd_1250` rows of 
 | Spare cells | groups within 20 um of every point, 1% to 2% of cells | 66 groups of 13 cells on a 15 um grid, 1.51% of placed cells, worst point 16.8 um from a group; flops on the `clk` tree, in no chain | none | `tests/check_spares.py` in `g1250_2` |
 | SLVT share | at most 35% of cells | 1.1% of cells (0.1% placed, 0.9% after the tree) | 3.2% | `tests/check_vt_mix.py`, `make vt-stages` in `g1250_2` |
 | Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 297.8 ps and 57.6 ps, TT 221.4 and 45.2 ps, FF 178.5 and 37.4 ps; `axi_clk` 280.8 ps at SS, within 6.7 ps; 41.0 ps between `clk` and `axi_clk` registers that exchange data at SS | met | `tests/check_clock_tree.tcl` in `g1250_2` |
-| Power, IR drop | 3% per rail | 72.9 mW on the workload at TT (38.7 mW in the five SRAMs, 7.4 mW in the clock, 0.7 mW leakage); static drop 1.98% on VDD and 2.46% on VSS, both worst at the Gram SRAM | 64.7 mW; 1.78% and 2.21% | `g1250_2` |
+| Power, IR drop | 3% of 0.63 V (18.9 mV) per rail, block and chip grid together | 72.9 mW on the workload at TT (38.7 mW in the five SRAMs, 7.4 mW in the clock, 0.7 mW leakage); static drop 13.8 mV (2.19%) on VDD and 17.2 mV (2.73%) on VSS, both worst at the Gram SRAM | 64.7 mW; drop as release 1.0 | `g1250_2` |
 | Routing, DRC, LVS, slew | as release 1.0 | no router marker, no judged DRC marker (10,834 in 21 rules that stock blocks break too), LVS clean (0 of 55,838 nets open); worst slew 286.7 ps at SS | the same kind | `g1250_2` |
 | Scan | eight chains, flush, spares in none | 902 or 903 flops on each `clk` chain, 93 on `axi_clk`; 8 of 8 chains flush; 66 spare flops in none | 8 of 8 | `tests/check_scan.py`, `tests/check_floorplan.py` in `g1250_2` |
 | Arraying | two abutted grade instances; Liberty within 10 ps | bus setup +447.5 ps at SS, hold +61.0 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.1 ps | +558.2, +56.9 ps; 1.5 ps | `tests/check_array.py`, `tests/check_views.py` in `g1250_2` |
@@ -90,7 +90,7 @@ sign-off run of `signoff/moresca_dpd_clip.toml` (the `moresca_dpd_clip` rows of 
 | Size | about 50,000 cells | 52,197 cells synthesized from the patched RTL, 56,271 placed (8,288 um2, 60.6% of the core); 6,410 registers | `clip_eco_1` |
 | Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 272.6 ps and 43.6 ps, TT 200.9 and 31.4 ps, FF 162.8 and 26.2 ps; `axi_clk` within 9.0 ps; 37.8 ps between `clk` and `axi_clk` registers that exchange data at SS | `tests/check_clock_tree.tcl` in `clip_eco_1` |
 | SLVT share | at most 35% of cells | 3.2% of cells (2.4% of area) | `tests/check_vt_mix.py` in `clip_eco_1` |
-| Power, IR drop | 3% per rail | 64.7 mW on the workload at TT; static drop 1.78% on VDD and 2.21% on VSS, both worst at the Gram SRAM | `clip_eco_1` |
+| Power, IR drop | 3% of 0.63 V (18.9 mV) per rail, block and chip grid together | 64.7 mW on the workload at TT; static drop within 0.1 mV of release 1.0's on both rails, both worst at the Gram SRAM | `clip_eco_1` |
 | Routing, DRC, LVS, slew | no marker, no class of error beyond a stock block's; 320 ps slew | no router marker, no judged DRC marker (10,987 in 19 rules that stock blocks break too), LVS clean (0 of 56,167 nets open); worst slew 282.4 ps at SS, clock slew 26.3 ps | `clip_eco_1` |
 | Scan | eight chains, flush | 902 or 903 flops on each `clk` chain, 93 on `axi_clk`; 8 of 8 chains flush | `tests/check_scan.py` in `clip_eco_1` |
 | Arraying | two abutted instances; Liberty within 10 ps | bus setup +558.2 ps at SS, hold +56.9 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.5 ps; LEF with release 1.0's size and 238 pins unchanged | `tests/check_array.py`, `tests/check_views.py` in `clip_eco_1` |
@@ -105,12 +105,12 @@ its whole sign-off run (the `moresca_dpd` rows of `runs/signoff.csv`) and `tests
 | Core clock | 889 ps at SS and FF, both modes, extracted, 5% OCV | setup +6.3 ps at SS in `func` (+569.0 ps in `shift`), hold +3.4 ps at FF in both modes; TT +155.5 and +12.2 ps | `full_4` |
 | Throughput | 1 sample per cycle | 16,384 samples in 16,384 cycles | bench `workload` |
 | Latency, pin to pin | at most 14 cycles, equal for every TAPS | 12 at TAPS 1, 2 and 3 | bench, `tests/check_taps.py` |
-| Update cycles | at most 987.655 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13 | bench, `tests/check_taps.py` |
+| Update cycles | at most 987.655 K^2 | 42,918 at K = 9 (530 K^2); 18,194 at K = 5, 79,442 at K = 13; `clk` cycles from the `axi_clk` edge of the UPDATE write's transfer to the `axi_clk` edge at which `irq` is first seen high | bench, `tests/check_taps.py` |
 | Size | about 50,000 cells | 52,375 cells synthesized, 56,194 placed after scan, tree and repair (8,280 um2) | `full_4` |
 | Outline | 121.554 x 157.95 um (at most 19,200 um2), 54% starting utilization | 121.554 x 157.95 um, 19,199.5 um2; 54.9% at synthesis, 60.6% placed | `full_4`, `tests/check_floorplan.py` |
 | Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 271.8 ps and 43.8 ps, TT 200.4 and 31.4 ps, FF 162.2 and 26.2 ps; `axi_clk` within 9.0 ps; 37.8 ps between `clk` and `axi_clk` registers that exchange data at SS | `tests/check_clock_tree.tcl` in `full_4` |
 | SLVT share | at most 35% of cells | 3.2% of cells (2.4% of area) | `tests/check_vt_mix.py` in `full_4` |
-| Power, IR drop | 3% per rail | 64.6 mW on the workload at TT; static drop 1.78% on VDD and 2.21% on VSS, both worst at the Gram SRAM | `full_4` |
+| Power, IR drop | 3% of 0.63 V (18.9 mV) per rail, block and chip grid together | 64.6 mW on the workload at TT; static drop 12.5 mV (1.98%) on VDD and 15.5 mV (2.46%) on VSS, both worst at the Gram SRAM | `full_4` |
 | Routing, DRC, LVS, slew | no marker, no class of error beyond a stock block's; 320 ps slew | no router marker, no judged DRC marker (10,999 in 19 rules that stock blocks break too), LVS clean; worst slew 282.5 ps at SS, clock slew 26.3 ps | `full_4` |
 | Scan | eight chains, flush | 7 x 901/902 on `clk`, 93 on `axi_clk`, 8 of 8 chains flush | `tests/check_scan.py` in `full_4` |
 | Arraying | two abutted instances; Liberty within 10 ps | bus setup +554.6 ps at SS, hold +57.2 ps at FF, hold inside an instance the same flat and alone; SS, TT and FF models within 1.5 ps | `tests/check_array.py`, `tests/check_views.py` in `full_4` |
@@ -157,6 +157,10 @@ Open or weak, as found:
   and it rests on the SRAM's typical-only model.
 * The SRAMs have typical-only timing and no power views of their own, so their paths, the power and the drop
   are estimates.
+* Releases 1.0, 1.1 and 2.0 set `STATUS.swapped` one `clk` edge after the swap's copy, so for one `clk` cycle
+  STATUS reads `armed` 0 and `swapped` 0. Release 2.1, release 2.0 with a metal-only ECO, sets it at the copy
+  edge. *MORESCA-DPD integration*, section "Sync strobe and arming", gives the workaround for the earlier
+  releases.
 
 The own checks that the command does not make are in `tests/`: scan arcs and scan flush, supply shorts and
 straps, four-state reset, latency and update cycles at every TAPS, Vt mix, clock insertion and skew at SS, TT and
