@@ -21,6 +21,23 @@ synth = "build/flow/results/asap7/moresca_dpd/swap/1_2_yosys.v"
 odb = "build/flow/results/asap7/moresca_dpd/$variant/6_final.odb"
 gds = "build/flow/results/asap7/moresca_dpd/$variant/6_final.gds"
 
+# A metal-only change: every cell of release 2.0, fill included, stays where it was
 [frozen]
 start = "build/flow/results/asap7/moresca_dpd/g1250_eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -22,9 +22,12 @@ fi
 
 source tests/tally.sh
 
-# Patched sources of revision 0x02, read by release 1.1's bench and the 1.25 GHz grade's flow
+# Patched sources of revision 0x02, read by release 1.1's bench and the 1.25 GHz grade's flow, and release 2.1's
+# mended copy
 make clip-sources > build/ci/clip_sources.log 2>&1
 record clip_sources $?
+make swap-sources > build/ci/swap_sources.log 2>&1
+record swap_sources $?
 
 # Function checks and own simulations, beside the flow
 (
@@ -41,6 +44,16 @@ function_job=$!
     echo $? > build/ci/clip_function.status
 ) &
 clip_job=$!
+
+# Release 2.1's mended RTL and bench, and its taps bench with the swap status sweep
+(
+    signoff run signoff/moresca_dpd_swap.toml --only design,bench -j 2 --out build/ci/swap_function \
+        > build/ci/swap_function.log 2>&1
+    echo $? > build/ci/swap_function.status
+    python3 tests/check_taps.py --sources build/swap/src --work build/ci/swap_taps > build/ci/swap_taps.log 2>&1
+    echo $? > build/ci/swap_taps.status
+) &
+swap_job=$!
 
 (
     python3 tests/check_taps.py > build/ci/check_taps.log 2>&1
@@ -89,6 +102,12 @@ for name in check_taps check_reset_x check_row; do
     tail -n 8 "build/ci/$name.log"
     record "$name" "$(cat build/ci/$name.status 2>/dev/null || echo 1)"
 done
+
+wait "$swap_job"
+tail -n 12 build/ci/swap_function.log
+record swap_function "$(cat build/ci/swap_function.status 2>/dev/null || echo 1)"
+tail -n 8 build/ci/swap_taps.log
+record swap_taps "$(cat build/ci/swap_taps.status 2>/dev/null || echo 1)"
 
 wait "$clip_job"
 tail -n 12 build/ci/clip_function.log
