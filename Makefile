@@ -122,7 +122,8 @@ scan-check:
 # database. Every verdict and own check runs whatever came before,
 # each leaves its status in build/signoff_logs, and the target fails unless each verdict is SIGNOFF PASS and each
 # own check passed. The phases follow the jobs' measured peak memory on a 47 GB machine (runs/README.rst): the two
-# bases route side by side (about 20 GB each), and no phase holds more than two routers.
+# bases route side by side (about 20 GB each), no phase holds more than two routers, and release 2.1's ECO
+# router (about 17 GB) runs after release 2.0's build, alone.
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_JOBS = 4
 define signoff_verdict
@@ -141,7 +142,8 @@ signoff:
 	$(MAKE) --no-print-directory swap-sources
 	$(MAKE) --no-print-directory -j4 gds grade-base clip-synth-run swap-synth-run
 	$(MAKE) --no-print-directory -j2 eco build-1250
-	$(MAKE) --no-print-directory -j4 signoff-1.0 build-1.1 clip-mutants build-2.1
+	$(MAKE) --no-print-directory build-2.1
+	$(MAKE) --no-print-directory -j3 signoff-1.0 build-1.1 clip-mutants
 	$(MAKE) --no-print-directory -j3 signoff-1.1 signoff-1250 signoff-2.1
 	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -367,12 +369,11 @@ swap-synth-flow:
 # Metal-only ECO on release 2.0's routed database
 # flow/swap_eco.tcl moves the status flag's load to a spare inverter and routes the touched nets, the flow's last
 # steps fill, report and stream the variant swap, and make eco then repairs its timing with extracted parasitics,
-# which gives the variant swap_eco that is signed off. Its runs are pinned to four threads, so that it routes
-# beside release 1.1's ECO.
+# which gives the variant swap_eco that is signed off. Its runs are pinned to eight threads.
 SWAP_START = $(GRADE_RESULTS)
 SWAP_ECO_VARIANT = swap_eco
 SWAP_VIEWS = $(BUILD)/views_swap
-SWAP_CORES = 4
+SWAP_CORES = 8
 .PHONY: swap-eco swap-route build-2.1 signoff-2.1 own-checks-swap picture-swap
 swap-eco: swap-synth
 	$(MAKE) --no-print-directory swap-route
