@@ -123,7 +123,7 @@ scan-check:
 # each leaves its status in build/signoff_logs, and the target fails unless each verdict is SIGNOFF PASS and each
 # own check passed. The phases follow the jobs' measured peak memory on a 47 GB machine (runs/README.rst): the two
 # bases route side by side (about 20 GB each), no phase holds more than two routers, and release 2.1's ECO
-# router (about 17 GB) runs after release 2.0's build, alone.
+# router (about 19 GB at eight threads) runs after release 2.0's build, alone.
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_JOBS = 4
 define signoff_verdict
@@ -420,3 +420,14 @@ picture-swap:
 	$(PYTHON) flow/eco_picture.py --mark-prefix "$$(head -n 1 $(SWAP_RESULTS)/spares_used.txt)" \
 		$(GRADE_RESULTS)/6_final.def $(BUILD)/results/asap7/moresca_dpd/$(SWAP_ECO_VARIANT)/6_final.def \
 		runs/layout_swap.png
+
+# Worst setup and hold paths through the output of the spare cell that release 2.1's ECO took
+.PHONY: swap-paths
+swap-paths:
+	mkdir -p $(BUILD)/paths
+	MORESCA_GRADE=1250 FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		PATHS_DB=$(BUILD)/results/asap7/moresca_dpd/$(SWAP_ECO_VARIANT)/6_final.odb \
+		PATHS_SPEF=$(BUILD)/results/asap7/moresca_dpd/$(SWAP_ECO_VARIANT)/6_final.spef \
+		PATHS_THROUGH="$$(head -n 1 $(SWAP_RESULTS)/spares_used.txt)/Y" PATHS_OUT=$(BUILD)/paths/swap_eco_through.txt \
+		openroad -no_splash -exit -threads 4 flow/through_paths.tcl > $(BUILD)/paths/swap_eco_through.log 2>&1
+	grep slack $(BUILD)/paths/swap_eco_through.txt

@@ -545,7 +545,9 @@ apart by ID.
 
 ``make signoff`` writes the grade's views under the same names into the flow's
 ``views_1250`` folder, from the variant ``g1250_eco``, and its layout is that
-variant's ``6_final.gds``. The grade's port budgets are tighter in ``func``
+variant's ``6_final.gds``. Release 2.1's views go into ``views_swap``, from the
+variant ``swap_eco``. Its ports, pins and outline are release 2.0's, and one
+spare inverter (``spare_g25_inv_2``) now carries logic. The grade's port budgets are tighter in ``func``
 (transmit input 360 ps, DAC output 320 ps and the observation bus 520 ps
 outside, against 400, 356 and 578 ps), so the chip's wiring to the block must
 meet them (specification, section "1.25 GHz speed grade"). In ``shift`` the

@@ -203,7 +203,26 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's, LVS clean
      - 8,331 (placed cells, 858 spare)
+   * - `swap_eco_1.rst`_ trial (release 2.1's ECO at four threads on run A's ``g1250_eco``)
+     - 5f87a0d with ``eco/clip/`` and ``eco/swap/`` patches
+     - metal-only ECO routed with no violation; sign-off in three parts, every check passed
+     - +22.1
+     - 0
+     - +1.1
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,331 (placed cells, 858 spare, one used)
+   * - `swap_eco_1.rst`_ run B (all four releases, ``make signoff`` in a clean checkout of 8b18e5d on run A's bases)
+     - 5f87a0d; revision 0x02 from ``eco/clip/``, release 2.1's mend from ``eco/swap/``
+     - every step, status 0: SIGNOFF PASS for ``moresca_dpd`` (27 passed), ``moresca_dpd_clip`` (28), ``moresca_dpd_1250`` (27) and ``moresca_dpd_swap`` (28); own checks 11, 11, 13 and 13 of as many
+     - +22.1 (2.1); 2.0 +22.7, 1.0 +6.3, 1.1 +6.1
+     - 0
+     - +1.1 (2.1); +1.5, +3.4, +3.5
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,331 (2.1: 0 cells added, removed, resized or moved)
 
+.. _swap_eco_1.rst: swap_eco_1.rst
 .. _clip_eco_1.rst: clip_eco_1.rst
 .. _g1250_1.rst: g1250_1.rst
 .. _g1250_2.rst: g1250_2.rst

@@ -65,3 +65,25 @@ moresca_dpd_clip,synth_cells,52197
 moresca_dpd_clip,timed_endpoints,26589
 moresca_dpd_clip,update_cycles_per_coefficient_squared,529.852
 moresca_dpd_clip,wire_length_um,365838
+moresca_dpd_swap,bench_coefficients,9
+moresca_dpd_swap,bench_dac_cycles,16384
+moresca_dpd_swap,bench_dac_samples,16384
+moresca_dpd_swap,bench_latency_cycles,12
+moresca_dpd_swap,bench_transmit_from_ns,186
+moresca_dpd_swap,bench_transmit_to_ns,41048
+moresca_dpd_swap,bench_update_cycles,42918
+moresca_dpd_swap,cell_area_um2,8330.91
+moresca_dpd_swap,core_area_um2,18898.8
+moresca_dpd_swap,die_area_um2,19199.5
+moresca_dpd_swap,excepted_endpoints,15
+moresca_dpd_swap,exceptions,4
+moresca_dpd_swap,hold_slack_ns,0.001071
+moresca_dpd_swap,max_delays_ns,0.8
+moresca_dpd_swap,period_ns,0.8
+moresca_dpd_swap,power_mw,72.8777
+moresca_dpd_swap,samples_per_cycle,1
+moresca_dpd_swap,setup_slack_ns,0.022106
+moresca_dpd_swap,synth_cells,52548
+moresca_dpd_swap,timed_endpoints,26589
+moresca_dpd_swap,update_cycles_per_coefficient_squared,529.852
+moresca_dpd_swap,wire_length_um,366549

@@ -7,11 +7,22 @@ and a constant for LO leakage), captures what it sent and what the shared feedba
 equations for a new coefficient set with an FP32 LDL^H solver, and swaps the set in on a strobe that all eight
 abutted instances share.
 
-<img src="runs/layout_1250.png" width="300" alt="moresca_dpd release 2.0, the 1.25 GHz grade, routed, with its spare cells marked in red">
+<img src="runs/layout_swap.png" width="300" alt="moresca_dpd release 2.1, the 1.25 GHz grade after its metal-only ECO, with the spare inverter that the ECO took marked in red">
 
-**Release 2.0 is commit f627611, the 1.25 GHz speed grade of revision 0x02, and it is signed off; one step of
-its clean `make signoff` run failed, since two own check runs shared folders, and that run has not been made
-again.**
+**Release 2.1 is release 2.0 with the swap status mend, made as a metal-only ECO on its routed database, and it
+is signed off.** In releases 1.0, 1.1 and 2.0, STATUS read neither `armed` nor `swapped` for one `clk` cycle
+after a swap's copy; release 2.1 sets `swapped` at the copy edge (`doc/specification.rst`, section "Coefficient
+bank and swap timing"). The RTL mend and two bench tests are patches in `eco/swap/` on the revision 0x02 copy,
+and `flow/swap_eco.tcl` moves the flag's one load to a spare inverter, with no cell added, moved, resized or
+removed (`runs/swap_eco_1.rst`). `make signoff` in a clean checkout of 8b18e5d, on a build folder whose bases an
+earlier run had built from empty at 9e9fbeb and which its stamps kept by content, ended with status 0 in 1 h 29
+min: `SIGNOFF PASS moresca_dpd_swap: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`,
+with the [frozen] table passing (0 cells added, removed, resized or moved, 40 nets rerouted, base layers and
+clock tree kept) and `tests/own_checks.sh` 13 of 13 on the variant `swap_eco`, and SIGNOFF PASS with every own
+check passing for releases 1.0, 1.1 and 2.0 beside it. The picture marks the spare inverter (`make picture-swap`).
+The ID register is release 2.0's, 0x4D440229.
+
+**Release 2.0 is commit f627611, the 1.25 GHz speed grade of revision 0x02, and it is signed off.**
 `signoff run signoff/moresca_dpd_1250.toml --release` on the clean build ended `SIGNOFF PASS moresca_dpd_1250: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with lock 3 of 3 and record 24 of 24
 (`runs/g1250_2.rst`). It runs `clk` at 800 ps and
@@ -23,10 +34,9 @@ It is a new base, laid out by `flow/config_1250.mk`, with 66 groups of spare cel
 sign-off run (variant `g1250_eco`) ended `SIGNOFF PASS moresca_dpd_1250: 27 passed; not applicable: lock, frozen,
 antenna, rebuilt, levels, faults, record`, releases 1.0 and 1.1 ended SIGNOFF PASS beside it with their rows of
 `runs/signoff.csv` unchanged, and `tests/own_checks.sh` passed 13 of 13 on the grade, its clock tree included
-(`clk` skew 57.6 ps at SS). The target itself ended with status 1: release 1.1's own checks, run side by side with
-the grade's, failed the scan flush and the views check on generated files that the two runs shared. With each
-variant's files in a folder of its own (aad6f21), both own check runs passed again side by side on that build,
-11 of 11 and 13 of 13. A clean `make signoff` with that fix has not been run.
+(`clk` skew 57.6 ps at SS). That target ended with status 1 on release 1.1's own checks, which shared folders
+with the grade's; with that fixed (aad6f21), run B of `runs/swap_eco_1.rst` passed every step, release 2.0's
+rows of `runs/signoff.csv` unchanged.
 
 **Release 1.1 is commit bdb431d, register revision 0x02, and it is signed off.** It adds a clipping monitor
 (`STATUS[9]` `clipped`, `IRQ_ENABLE[2]`, ID 0x4D440229 at TAPS = 2; `doc/interface.rst`, Revisions), made as a
@@ -43,13 +53,30 @@ build of `runs/g1250_2.rst` it ended `SIGNOFF PASS moresca_dpd: 27 passed; not a
 of `runs/full_4.rst`, and `runs/release_1.0.rst` holds its release run. No item is open in `tb/pending` or
 `signoff/pending`; what is open or weak is listed under State.
 
-The picture is release 2.0 with its 66 spare groups marked in red (`make picture-1250`, `runs/layout_clip.png`
-shows release 1.1's ECO cells): a 15 um grid over the standard-cell area, with a column of groups in the channel
+The picture is release 2.1 with the spare inverter that its ECO took marked in red. `runs/layout_1250.png`
+marks release 2.0's 66 spare groups (`make picture-1250`) and `runs/layout_clip.png` release 1.1's ECO cells. The
+spare groups lie on a 15 um grid over the standard-cell area, with a column of groups in the channel
 between the capture SRAM columns and none on the macros. The floorplan is release 1.0's: the transmit datapath
 fills the west column, the four capture SRAMs sit in the north-east corner, two by two with a 2.16 um gap in
 each column, and the Gram SRAM below them on the east edge.
 
 ## Targets and results
+
+### Release 2.1, the swap status ECO on release 2.0
+
+Figures are from run B of `runs/swap_eco_1.rst` (variant `swap_eco`, clean checkout of 8b18e5d): its sign-off run
+of `signoff/moresca_dpd_swap.toml` (the `moresca_dpd_swap` rows of `runs/signoff.csv`) and `tests/own_checks.sh`
+on that variant. Every target of release 2.0 below holds for release 2.1 with the figures given here; the rest
+are release 2.0's unchanged.
+
+| Target | Specification | Measured | Release 2.0 | Run |
+|---|---|---|---|---|
+| Function | revision 0x02 with `swapped` set at the copy edge | 12 bench runs pass, `swap_status` among them (STATUS, ACTIVE and a W1C at every `clk` offset from -4 to +4 around the copy edge, delays 0, 1, 5 and 29); the taps check's sweep at TAPS 1, 2 and 3; both fail without the mend; equivalence and RTL proofs against the mended sources | 11 runs | `swap_eco_1`, CI |
+| Change | metal only: no cell added, removed, resized or moved | 0, 0, 0 and 0; base layers, fill and clock tree kept; 40 nets rerouted; one spare inverter used | | `swap_eco_1` |
+| Core clock | 800 ps at SS and FF, both modes, extracted, 5% OCV | setup +22.1 ps at SS in `func` (+461.5 ps in `shift`), hold +1.1 ps at FF; through the spare inverter +301.5 ps and +51.5 ps | +22.7 ps, +1.5 ps | `swap_eco_1` |
+| Power, IR drop | as release 2.0 | 72.9 mW on the workload at TT; static drop 13.8 mV (2.19%) on VDD and 17.2 mV (2.73%) on VSS | the same | `swap_eco_1` |
+| Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 297.6 ps and 57.0 ps, TT 44.8 ps, FF 37.1 ps; `axi_clk` within 6.6 ps; 41.0 ps between the clocks' exchanging registers | 57.6 ps at SS | `tests/check_clock_tree.tcl` in `swap_eco_1` |
+| Scan, spares, arraying | as release 2.0 | 8 of 8 chains flush (`coef_bank.swapped` stays in its chain); 858 spares, one used; row of two bus setup +447.5 ps, hold +61.0 ps; views within 1.1 ps | the same | `tests/own_checks.sh` in `swap_eco_1` |
 
 ### Release 2.0, the 1.25 GHz grade
 
@@ -119,7 +146,10 @@ its whole sign-off run (the `moresca_dpd` rows of `runs/signoff.csv`) and `tests
 
 ## State
 
-Release 2.0 (commit f627611), release 1.1 (commit bdb431d) and release 1.0 (commit b8e5b49) are signed off.
+Release 2.1 (built from commit 8b18e5d), release 2.0 (commit f627611), release 1.1 (commit bdb431d) and release
+1.0 (commit b8e5b49) are signed off. Release 2.1 is release 2.0's routed database with the metal-only ECO of
+`flow/swap_eco.tcl`, signed off by `signoff/moresca_dpd_swap.toml` against the mended copy in `build/swap/src`
+(`eco/swap/` on top of `eco/clip/`).
 Release 2.0, the 1.25 GHz grade, is built from the same patched copy as release 1.1 with `flow/config_1250.mk`, which includes release 1.0's
 configuration and changes the sources, the period (the constraints take the grade's budgets from
 `MORESCA_GRADE`), the thresholds (LVT synthesis, SLVT only in the flow's repairs, no RVT logic) and the spares
@@ -138,12 +168,10 @@ Open or weak, as found:
   release 1.0 from the RTL to GDS, and `make signoff` then ran in that checkout, keeping those stages by content;
   its release 1.1 part was run again by its own targets after two faults found on the way were fixed
   (`runs/clip_eco_1.rst` lists the commits and the faults).
-* Release 2.0's `make signoff` from a clean checkout (3aac2fa) ended with status 1: every verdict SIGNOFF PASS
-  and every own check of releases 1.0 and 2.0 passed, but release 1.1's own checks failed the scan flush and the
-  views check, since phase 4 runs two variants' own checks side by side and four checks wrote to shared folders.
-  The fix (aad6f21) gives each variant its own folders, and both own check runs then passed side by side on that
-  build; one clean `make signoff` with the fix, which would end with status 0, has not been run
-  (`runs/g1250_2.rst`).
+* `make signoff` with release 2.1 (run B of `runs/swap_eco_1.rst`, clean checkout of 8b18e5d) ended with status 0,
+  but on a build folder whose two bases an earlier run had built from empty at 9e9fbeb, kept by the stamps since
+  nothing they read had changed. One run from an empty build folder at 8b18e5d has not been made; the last such
+  run, at 3aac2fa (`runs/g1250_2.rst`), ended with status 1 on a fault since fixed (aad6f21).
 * The grade's earlier build missed the clock skew (SRAM clock pins about 150 ps before the registers,
   `runs/g1250_1.rst`). The SRAM clock hook's leaf search stopped at the tree builder's delay buffer and counted
   the clock gates' net as a leaf; with both fixed (3aac2fa) the grade's skew is 57.6 ps at SS, and release 1.0's
@@ -160,7 +188,10 @@ Open or weak, as found:
 * Releases 1.0, 1.1 and 2.0 set `STATUS.swapped` one `clk` edge after the swap's copy, so for one `clk` cycle
   STATUS reads `armed` 0 and `swapped` 0. Release 2.1, release 2.0 with a metal-only ECO, sets it at the copy
   edge. *MORESCA-DPD integration*, section "Sync strobe and arming", gives the workaround for the earlier
-  releases.
+  releases. Release 2.1 keeps release 2.0's ID, so software cannot tell the two apart by ID.
+* In release 2.1 the register `coef_bank.swapped` has no functional load and stays in its scan chain, where a
+  capture still observes the copy condition; the mended RTL has no such register, and the equivalence and RTL
+  proofs pass with it.
 
 The own checks that the command does not make are in `tests/`: scan arcs and scan flush, supply shorts and
 straps, four-state reset, latency and update cycles at every TAPS, Vt mix, clock insertion and skew at SS, TT and
@@ -171,14 +202,15 @@ Each was seen to fail on a bad input.
 ## Hand-off
 
 `make signoff` writes the views of release 1.0 from the variant `base_eco` into `build/flow/views`, those of
-release 1.1 from the variant `clip_eco` into `build/flow/views_clip`, and those of release 2.0 from the variant
-`g1250_eco` into `build/flow/views_1250`, under the same names; `make views
+release 1.1 from the variant `clip_eco` into `build/flow/views_clip`, those of release 2.0 from the variant
+`g1250_eco` into `build/flow/views_1250`, and those of release 2.1 from the variant `swap_eco` into
+`build/flow/views_swap`, under the same names; `make views
 VARIANT=... VIEWS_DIR=...` writes the views of any variant. Release 1.1 keeps release 1.0's LEF pins and
 outline, which its frozen table holds. Each view was checked in the runs named.
 
 | View | File | Built by | Checked by |
 |---|---|---|---|
-| Layout | `build/flow/results/asap7/moresca_dpd/g1250_eco/6_final.gds` (2.0), `clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `g1250_2` (all three releases), `clip_eco_1` and `full_4` |
+| Layout | `build/flow/results/asap7/moresca_dpd/swap_eco/6_final.gds` (2.1), `g1250_eco/6_final.gds` (2.0), `clip_eco/6_final.gds` (1.1), `base_eco/6_final.gds` (1.0) | `make signoff` | `signoff run` (drc, lvs, routing) in `swap_eco_1` (all four releases), `g1250_2`, `clip_eco_1` and `full_4` |
 | Abstract | `moresca_dpd.lef` | `make views` | `tests/check_views.py` in `g1250_2`, `clip_eco_1` and `full_4` |
 | Timing models | `moresca_dpd_ss.lib`, `_tt.lib`, `_ff.lib` | `make views`, one session a corner | `tests/check_views.py` (limit 10 ps) in `g1250_2`, `clip_eco_1` and `full_4` |
 | Netlist | `moresca_dpd.v` | `make views` | `tests/check_array.py` (flat row of two) in `g1250_2`, `clip_eco_1` and `full_4` |
@@ -197,7 +229,7 @@ outline, which its frozen table holds. Each view was checked in the runs named.
 | `model/` | bit-exact Python reference model and the closed-loop demonstration |
 | `tests/` | expected-data generator and generated cases (`tests/cases/`), own checks, the CI script |
 | `flow/` | constraints, ORFS design configuration, floorplan, grid, hook and ECO scripts, view scripts |
-| `eco/` | release 1.1's patches to the RTL and the benches, and its design file for the sign-off (release 2.0 builds from the same patched copy; its design file is `design_1250.json`) |
+| `eco/` | release 1.1's patches to the RTL and the benches in `eco/clip/`, and its design file for the sign-off (release 2.0 builds from the same patched copy; its design file is `design_1250.json`); release 2.1's patches and design file in `eco/swap/`, which apply on top of release 1.1's |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -212,27 +244,34 @@ module (`$PYTHON_EXE`) and Python 3 with numpy.
 
 The test command is `make ci`. It runs `signoff run signoff/moresca_dpd.toml --only
 lock,design,bench,mutants,coverage`, release 1.1's patched RTL and bench (`make clip-sources`, then `signoff run
-signoff/moresca_dpd_clip.toml --only design,bench`), the flow of the newest base, the 1.25 GHz grade with its
+signoff/moresca_dpd_clip.toml --only design,bench`), release 2.1's mended RTL and bench and its taps sweep
+(`make swap-sources`, `signoff run signoff/moresca_dpd_swap.toml --only design,bench`, `tests/check_taps.py
+--sources build/swap/src`), the flow of the newest base, the 1.25 GHz grade with its
 spares, through placement (`make place GRADE=1250`, which fails on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), and then side by side `signoff run --early` with the
 grade's configuration on the placed database, the floorplan check with the pin comparison against release 1.0,
 the spare check and the scan arcs and flush on the placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
 places as its own variant `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line
-of passed and failed checks; a clean-clone run of commit f627611 passed 11 of 11 in 14 minutes (848 s, beside the grade's release run, `runs/g1250_2.rst`), one of eb74832 with the grade 11 of 11 in 14.5 minutes
+of passed and failed checks; a clean-clone run of commit c32a54b passed 14 of 14 in 8 minutes (497 s, beside a
+detailed route at four threads, `runs/swap_eco_1.rst`), one of f627611 11 of 11 in 14 minutes (848 s, beside the grade's release run, `runs/g1250_2.rst`), one of eb74832 with the grade 11 of 11 in 14.5 minutes
 (870 s, idle machine), one of 2ed68c5 in 18 minutes (1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
-of CI; `make signoff` runs them: from a clean checkout of 3aac2fa with an empty build folder it took 3 h 42 min on an idle machine, 2 h 03 min of it for the two bases side by side (`runs/g1250_2.rst`).
+of CI; `make signoff` runs them. On the present machine the two bases took 54 minutes side by side from an empty
+build folder (run A of `runs/swap_eco_1.rst`), and `make signoff` on those kept bases 1 h 29 min (run B); from a
+clean checkout of 3aac2fa with an empty build folder it had taken 3 h 42 min on an earlier, slower machine, 2 h 03
+min of it for the bases (`runs/g1250_2.rst`).
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant); a stage is kept while the content of its inputs is unchanged |
 | `make eco` | the ECO on the routed database, as the variant `NAME_eco` with its own GDS |
-| `make signoff` | all three releases in four phases: release 1.0's and the grade's bases side by side, both ECOs, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1 and 2.0; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). Run once from a clean checkout (3aac2fa, `runs/g1250_2.rst`): three SIGNOFF PASS, status 1 on release 1.1's own checks, which shared folders with the grade's; fixed in aad6f21, not yet run clean again |
+| `make signoff` | all four releases in five phases: release 1.0's and the grade's bases side by side (with both syntheses of the patched copies), both timing ECOs, release 2.1's ECO alone, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1, 2.0 and 2.1; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). At 8b18e5d on kept bases: status 0 in 1 h 29 min (`runs/swap_eco_1.rst`) |
 | `make clip-sources`, `clip-synth`, `clip-eco` | release 1.1's patched copy, its synthesis, and the ECO on release 1.0's database (variants `clip` and `clip_eco`) |
 | `make views` | hand-off views in `build/flow/views` |
 | `make grade-gds`, `grade-eco`, `build-1250`, `signoff-1250`, `own-checks-1250` | release 2.0: the grade's base (`GRADE=1250`, variant `g1250`, seven threads), its ECO (`g1250_eco`), views in `build/flow/views_1250`, sign-off and own checks |
+| `make swap-sources`, `swap-synth`, `swap-eco`, `build-2.1`, `signoff-2.1`, `own-checks-swap` | release 2.1: the mended copy in `build/swap/src`, its synthesis at the grade's settings (variant `swap`), the metal-only ECO on release 2.0's database and its timing ECO (variants `swap` and `swap_eco`, eight threads), views in `build/flow/views_swap`, sign-off and own checks |
 | `make path-classes`, `make vt-stages` | worst setup paths by class and the threshold mix of a variant's stage databases |
-| `make picture-1250` | `runs/layout_1250.png`, the grade with its spare cells marked |
+| `make picture-1250`, `make picture-swap` | `runs/layout_1250.png`, the grade with its spare cells marked, and `runs/layout_swap.png`, release 2.1 with the spare cell that its ECO took marked |
 | `make early`, `make check-floorplan`, `make scan-check` | early sign-off, floorplan check and scan checks of the placed database |
 | `make picture`, `make picture-routed`, `make picture-clip` | `runs/layout_place.png`, `runs/layout_routed.png`, `runs/layout_clip.png` |
 | `python3 tests/make_cases.py` | regenerates `tests/cases/` from the model |
