@@ -169,6 +169,22 @@ The router rerouted 40 nets, the four of the edit and neighbours it moved, among
 figure and the skew moved by under 1 ps. The timing ECO found nothing to repair (``ECO: 0 cells swapped to another
 threshold voltage in place, 0 cells new, moved or resized``), so the change stays in metal.
 
+Release run
+===========
+
+Commit 3dae06d (run B's rows of ``runs/signoff.csv`` committed), a clean clone with ``build`` linked to run B's
+folder and the locked files beside it: ``signoff run signoff/moresca_dpd_swap.toml -D variant=swap_eco --release
+-j 8``, 12 min 38 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 168 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS moresca_dpd_swap: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of 3dae06d passed 14 of 14 in 18 min 20 s, beside the release
+run and the first phase of a ``make signoff``.
+
 Not done
 ========
 

@@ -9,8 +9,10 @@ abutted instances share.
 
 <img src="runs/layout_swap.png" width="300" alt="moresca_dpd release 2.1, the 1.25 GHz grade after its metal-only ECO, with the spare inverter that the ECO took marked in red">
 
-**Release 2.1 is release 2.0 with the swap status mend, made as a metal-only ECO on its routed database, and it
-is signed off.** In releases 1.0, 1.1 and 2.0, STATUS read neither `armed` nor `swapped` for one `clk` cycle
+**Release 2.1 is commit 3dae06d, release 2.0 with the swap status mend made as a metal-only ECO on its routed
+database, and it is signed off.** `signoff run signoff/moresca_dpd_swap.toml --release` on the build of run B
+ended `SIGNOFF PASS moresca_dpd_swap: 30 passed; not applicable: antenna, rebuilt, levels, faults`, with lock 2 of 2
+and record 24 of 24 (`runs/swap_eco_1.rst`). In releases 1.0, 1.1 and 2.0, STATUS read neither `armed` nor `swapped` for one `clk` cycle
 after a swap's copy; release 2.1 sets `swapped` at the copy edge (`doc/specification.rst`, section "Coefficient
 bank and swap timing"). The RTL mend and two bench tests are patches in `eco/swap/` on the revision 0x02 copy,
 and `flow/swap_eco.tcl` moves the flag's one load to a spare inverter, with no cell added, moved, resized or
@@ -146,7 +148,7 @@ its whole sign-off run (the `moresca_dpd` rows of `runs/signoff.csv`) and `tests
 
 ## State
 
-Release 2.1 (built from commit 8b18e5d), release 2.0 (commit f627611), release 1.1 (commit bdb431d) and release
+Release 2.1 (commit 3dae06d, built as 8b18e5d), release 2.0 (commit f627611), release 1.1 (commit bdb431d) and release
 1.0 (commit b8e5b49) are signed off. Release 2.1 is release 2.0's routed database with the metal-only ECO of
 `flow/swap_eco.tcl`, signed off by `signoff/moresca_dpd_swap.toml` against the mended copy in `build/swap/src`
 (`eco/swap/` on top of `eco/clip/`).
@@ -252,8 +254,9 @@ matches nothing, an illegal macro or an unconnected supply), and then side by si
 grade's configuration on the placed database, the floorplan check with the pin comparison against release 1.0,
 the spare check and the scan arcs and flush on the placed netlist, with `tests/check_taps.py`, `tests/check_reset_x.py` and `tests/check_row.py` beside the flow. CI
 places as its own variant `ci` without the placer's timing-driven mode (`runs/place_ci.rst`). It ends with a line
-of passed and failed checks; a clean-clone run of commit c32a54b passed 14 of 14 in 8 minutes (497 s, beside a
-detailed route at four threads, `runs/swap_eco_1.rst`), one of f627611 11 of 11 in 14 minutes (848 s, beside the grade's release run, `runs/g1250_2.rst`), one of eb74832 with the grade 11 of 11 in 14.5 minutes
+of passed and failed checks; a clean-clone run of commit 3dae06d passed 14 of 14 in 18 minutes (1,100 s, beside
+release 2.1's release run and the start of a `make signoff`, `runs/swap_eco_1.rst`), one of c32a54b 14 of 14 in 8
+minutes (497 s, beside a detailed route at four threads), one of f627611 11 of 11 in 14 minutes (848 s, beside the grade's release run, `runs/g1250_2.rst`), one of eb74832 with the grade 11 of 11 in 14.5 minutes
 (870 s, idle machine), one of 2ed68c5 in 18 minutes (1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
 of CI; `make signoff` runs them. On the present machine the two bases took 54 minutes side by side from an empty
