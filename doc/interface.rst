@@ -335,8 +335,10 @@ edge. Window accesses read and write the SRAMs later, as described under
 
 An access is checked against the conditions that refuse it on the registers as
 they stand between ``clk`` edges t + 1 and t + 2, one cycle before a read samples
-them. The bridge carries one access at a time, so an access that follows a read
-showing a capture, an update or an armed bank ended is checked after that end.
+them. An access whose transfer completes at the edge at which a read would first
+show a capture, an update or an armed bank ended is therefore still refused. The
+bridge carries one access at a time, so an access that follows a read showing
+such an end is checked after it.
 
 
 Registers

@@ -90,7 +90,7 @@ sign-off run of `signoff/moresca_dpd_1250.toml` (the `moresca_dpd_1250` rows of 
 | Target | Specification | Measured | Release 1.1 | Run |
 |---|---|---|---|---|
 | Core clock | 800 ps at SS and FF, both modes, extracted, 5% OCV | setup +22.7 ps at SS in `func` (+461.9 ps in `shift`), hold +1.5 ps at FF in both modes; TT +114.0 and +9.1 ps | 889 ps: +6.1 ps, +3.5 ps | `g1250_2` |
-| Function | revision 0x02 cycle for cycle | 11 bench runs pass, `registers` and `clipped` among them (ID 0x4D440229); 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9 (529.85 K^2); equivalence with the grade's synthesis of the patched sources | the same | `g1250_2` |
+| Function | revision 0x02 cycle for cycle | 11 bench runs pass, `registers` and `clipped` among them (ID 0x4D440229); 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9 (529.85 K^2; counted as in release 1.0's Update cycles row); equivalence with the grade's synthesis of the patched sources | the same | `g1250_2` |
 | Size | about 50,000 cells | 52,391 cells synthesized, 56,669 placed (55,811 of the design and 858 spare), 8,331 um2 | 52,197, 56,271 | `g1250_2` |
 | Outline and pins | release 1.0's, compared exactly | 121.554 x 157.95 um (19,199.5 um2); LEF size, 238 pins, 260 pin shapes and 24 supply shapes equal to release 1.0's; placed pins equal to release 1.0's placement in CI | the same | `tests/check_pins.py` in `g1250_2`, CI |
 | Utilization | placed under 68%, spares included | 60.9% | 60.6% | `tests/check_floorplan.py` in `g1250_2` |
@@ -114,7 +114,7 @@ sign-off run of `signoff/moresca_dpd_clip.toml` (the `moresca_dpd_clip` rows of 
 | Core clock | 889 ps at SS and FF, both modes, extracted, 5% OCV | setup +6.1 ps at SS in `func` (+568.2 ps in `shift`), hold +3.5 ps at FF in both modes; TT +155.4 and +11.9 ps (release 1.0: +6.3 and +3.4 ps) | `clip_eco_1` |
 | ECO size | at most 200 cells added (the ECO's own goal) | 77 cells added (5 scan flops and 72 gates), 0 removed, 1 resized (`_56562_`, OA211x2 to OA21x2), 0 moved; 1,515 nets rerouted by sign-off's count (the ECO unrouted 1,951) | `clip_eco_1` ([frozen]) |
 | Frozen layout | ports, pin shapes, pin order, outline and placement of release 1.0 | all five unchanged; no start cell moved | `clip_eco_1` ([frozen]) |
-| Function | revision 0x02; latency, throughput and update cycles as in revision 0x01 | 11 bench runs pass, `clipped` among them; 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9; equivalence with the patched RTL's synthesis | `clip_eco_1`, `tests/check_taps.py` |
+| Function | revision 0x02; latency, throughput and update cycles as in revision 0x01 | 11 bench runs pass, `clipped` among them; 12 cycles, 16,384 samples in 16,384 cycles, 42,918 update cycles at K = 9 (counted as in release 1.0's Update cycles row); equivalence with the patched RTL's synthesis | `clip_eco_1`, `tests/check_taps.py` |
 | Mutants of the new logic | every one caught | 26 of 26 caught by the `clipped` run (`tests/check_clip_mutants.py`) | `clip_eco_1` |
 | Size | about 50,000 cells | 52,197 cells synthesized from the patched RTL, 56,271 placed (8,288 um2, 60.6% of the core); 6,410 registers | `clip_eco_1` |
 | Clock insertion and skew | 350 ps, 80 ps, every corner | `clk` at SS 272.6 ps and 43.6 ps, TT 200.9 and 31.4 ps, FF 162.8 and 26.2 ps; `axi_clk` within 9.0 ps; 37.8 ps between `clk` and `axi_clk` registers that exchange data at SS | `tests/check_clock_tree.tcl` in `clip_eco_1` |
