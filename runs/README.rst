@@ -221,6 +221,15 @@ review finding or a failing test, named in its commit and in the record of the r
      - 0
      - 0 router markers, no rule beyond a stock block's, LVS clean
      - 8,331 (2.1: 0 cells added, removed, resized or moved)
+   * - `swap_eco_1.rst`_ run C (all four releases, ``make signoff`` from a clean checkout of 3dae06d with an empty build folder)
+     - 5f87a0d; ``eco/clip/`` and ``eco/swap/`` patches
+     - every stage of all four, status 0: SIGNOFF PASS for all four (28, 29, 28 and 29 passed, lock included); own checks 11, 11, 13 and 13 of as many; every row of ``runs/signoff.csv`` unchanged
+     - +22.1 (2.1); 2.0 +22.7, 1.0 +6.3, 1.1 +6.1
+     - 0
+     - +1.1 (2.1); +1.5, +3.4, +3.5
+     - 0
+     - 0 router markers, no rule beyond a stock block's, LVS clean
+     - 8,331 (2.1: 0 cells added, removed, resized or moved)
 
 .. _swap_eco_1.rst: swap_eco_1.rst
 .. _clip_eco_1.rst: clip_eco_1.rst

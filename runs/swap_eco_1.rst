@@ -185,11 +185,24 @@ folder and the locked files beside it: ``signoff run signoff/moresca_dpd_swap.to
 CI (``.ci/run`` with an empty HOME) on a clean clone of 3dae06d passed 14 of 14 in 18 min 20 s, beside the release
 run and the first phase of a ``make signoff``.
 
+Run C: ``make signoff`` from an empty build folder
+==================================================
+
+A clean clone of 3dae06d with ``build`` a link to an empty folder ran ``make signoff`` from 01:02:29 to 03:34:54
+(2 h 32 min), beside the release run and CI for its first 18 minutes. It ended with status 0, every status line
+0, with own checks 11, 11, 13 and 13 of as many and every row of ``runs/signoff.csv``, release 2.1's included,
+equal to the committed ones. The locked files were beside this clone, so lock was compared:
+
+::
+
+    SIGNOFF PASS moresca_dpd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moresca_dpd_clip: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moresca_dpd_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS moresca_dpd_swap: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Not done
 ========
 
-* ``make signoff`` was not run from an empty build folder at 8b18e5d. Run A built both bases from an empty folder
-  at 9e9fbeb, and run B's stamps kept them, since nothing that a kept stage reads differs between the two commits.
 * Releases 1.0 and 1.1 keep the fault; their documents say so and give the workaround (*MORESCA-DPD integration*,
   section "Sync strobe and arming").
 * The register ``coef_bank.swapped`` stays as a scan-only flop with no functional load. The equivalence and RTL

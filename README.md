@@ -21,7 +21,8 @@ earlier run had built from empty at 9e9fbeb and which its stamps kept by content
 min: `SIGNOFF PASS moresca_dpd_swap: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record`,
 with the [frozen] table passing (0 cells added, removed, resized or moved, 40 nets rerouted, base layers and
 clock tree kept) and `tests/own_checks.sh` 13 of 13 on the variant `swap_eco`, and SIGNOFF PASS with every own
-check passing for releases 1.0, 1.1 and 2.0 beside it. The picture marks the spare inverter (`make picture-swap`).
+check passing for releases 1.0, 1.1 and 2.0 beside it. `make signoff` from a clean checkout of 3dae06d with an
+empty build folder then ended with status 0 as well, in 2 h 32 min (run C). The picture marks the spare inverter (`make picture-swap`).
 The ID register is release 2.0's, 0x4D440229.
 
 **Release 2.0 is commit f627611, the 1.25 GHz speed grade of revision 0x02, and it is signed off.**
@@ -170,10 +171,9 @@ Open or weak, as found:
   release 1.0 from the RTL to GDS, and `make signoff` then ran in that checkout, keeping those stages by content;
   its release 1.1 part was run again by its own targets after two faults found on the way were fixed
   (`runs/clip_eco_1.rst` lists the commits and the faults).
-* `make signoff` with release 2.1 (run B of `runs/swap_eco_1.rst`, clean checkout of 8b18e5d) ended with status 0,
-  but on a build folder whose two bases an earlier run had built from empty at 9e9fbeb, kept by the stamps since
-  nothing they read had changed. One run from an empty build folder at 8b18e5d has not been made; the last such
-  run, at 3aac2fa (`runs/g1250_2.rst`), ended with status 1 on a fault since fixed (aad6f21).
+* `make signoff` from a clean checkout of 3dae06d with an empty build folder (run C of `runs/swap_eco_1.rst`)
+  ended with status 0 in 2 h 32 min, every verdict SIGNOFF PASS, every own check passed and every row of
+  `runs/signoff.csv` unchanged.
 * The grade's earlier build missed the clock skew (SRAM clock pins about 150 ps before the registers,
   `runs/g1250_1.rst`). The SRAM clock hook's leaf search stopped at the tree builder's delay buffer and counted
   the clock gates' net as a leaf; with both fixed (3aac2fa) the grade's skew is 57.6 ps at SS, and release 1.0's
@@ -259,8 +259,8 @@ release 2.1's release run and the start of a `make signoff`, `runs/swap_eco_1.rs
 minutes (497 s, beside a detailed route at four threads), one of f627611 11 of 11 in 14 minutes (848 s, beside the grade's release run, `runs/g1250_2.rst`), one of eb74832 with the grade 11 of 11 in 14.5 minutes
 (870 s, idle machine), one of 2ed68c5 in 18 minutes (1,091 s, beside a detailed route, an ECO and a sign-off run); before the grade, one of commit 225b563 took 15 minutes (891 s, 9 passed, on an idle
 machine), one of 897e3d9 19 minutes (1,161 s, beside a routing run, two sign-off runs and the mutant check). `.ci/run` installs what is missing and calls it. Routing, the ECOs and the whole sign-off are not part
-of CI; `make signoff` runs them. On the present machine the two bases took 54 minutes side by side from an empty
-build folder (run A of `runs/swap_eco_1.rst`), and `make signoff` on those kept bases 1 h 29 min (run B); from a
+of CI; `make signoff` runs them. On the present machine it took 2 h 32 min from a clean checkout of 3dae06d with
+an empty build folder (run C of `runs/swap_eco_1.rst`), and 1 h 29 min on kept bases (run B); from a
 clean checkout of 3aac2fa with an empty build folder it had taken 3 h 42 min on an earlier, slower machine, 2 h 03
 min of it for the bases (`runs/g1250_2.rst`).
 
@@ -268,7 +268,7 @@ min of it for the bases (`runs/g1250_2.rst`).
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | flow stages in `build/flow` (`TAPS=` and `VARIANT=` select a variant); a stage is kept while the content of its inputs is unchanged |
 | `make eco` | the ECO on the routed database, as the variant `NAME_eco` with its own GDS |
-| `make signoff` | all four releases in five phases: release 1.0's and the grade's bases side by side (with both syntheses of the patched copies), both timing ECOs, release 2.1's ECO alone, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1, 2.0 and 2.1; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). At 8b18e5d on kept bases: status 0 in 1 h 29 min (`runs/swap_eco_1.rst`) |
+| `make signoff` | all four releases in five phases: release 1.0's and the grade's bases side by side (with both syntheses of the patched copies), both timing ECOs, release 2.1's ECO alone, then release 1.0's views, sign-off and own checks beside release 1.1's ECO and `tests/check_clip_mutants.py`, then the sign-off and own checks of releases 1.1, 2.0 and 2.1; it fails unless every verdict is SIGNOFF PASS and every own check passed (status files in `build/signoff_logs`). From a clean checkout of 3dae06d with an empty build folder: status 0 in 2 h 32 min (run C of `runs/swap_eco_1.rst`); at 8b18e5d on kept bases 1 h 29 min (run B) |
 | `make clip-sources`, `clip-synth`, `clip-eco` | release 1.1's patched copy, its synthesis, and the ECO on release 1.0's database (variants `clip` and `clip_eco`) |
 | `make views` | hand-off views in `build/flow/views` |
 | `make grade-gds`, `grade-eco`, `build-1250`, `signoff-1250`, `own-checks-1250` | release 2.0: the grade's base (`GRADE=1250`, variant `g1250`, seven threads), its ECO (`g1250_eco`), views in `build/flow/views_1250`, sign-off and own checks |
